@@ -1,0 +1,79 @@
+source /opt/signoff/sdc.tcl
+
+# clocks
+create_clock -name clk -period 1250 [get_ports clk]
+create_clock -name axi_clk -period 2500 [get_ports axi_clk]
+set_clock_uncertainty -setup 35 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# test
+# scan_en is held low so that the root gate and every inferred gate pass their functional enable only.
+# The flow sets ::scan_enable_free to time and repair the shift paths as well.
+if {![info exists ::scan_enable_free]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# host ports
+set host_inputs [get_ports -filter "direction == input" host*]
+set host_outputs [get_ports -filter "direction == output" host*]
+set_input_delay {*}[at_mean_arrival clk] -max 550 $host_inputs
+set_input_delay {*}[at_mean_arrival clk] -min 0 $host_inputs
+set_output_delay {*}[at_mean_arrival clk] -max 550 $host_outputs
+set_output_delay {*}[at_mean_arrival clk] -min 0 $host_outputs
+
+# cube links
+set link_inputs [get_ports -filter "direction == input" link*]
+set link_outputs [get_ports -filter "direction == output" link*]
+set_input_delay {*}[at_mean_arrival clk] -max 440 $link_inputs
+set_input_delay {*}[at_mean_arrival clk] -min 0 $link_inputs
+set_output_delay {*}[at_mean_arrival clk] -max 440 $link_outputs
+set_output_delay {*}[at_mean_arrival clk] -min 0 $link_outputs
+
+# configuration port
+set axi_inputs [get_ports -filter "direction == input" s_axi_*]
+set axi_outputs [get_ports -filter "direction == output" s_axi_*]
+set_input_delay {*}[at_mean_arrival axi_clk] -max 1250 $axi_inputs
+set_input_delay {*}[at_mean_arrival axi_clk] -min 0 $axi_inputs
+set_output_delay {*}[at_mean_arrival axi_clk] -max 1250 $axi_outputs
+set_output_delay {*}[at_mean_arrival axi_clk] -min 0 $axi_outputs
+
+# scan chains
+# chain 3 of the top holds the axi_clk flops, every other chain is clocked by clk
+set clk_scan_inputs {}
+set clk_scan_outputs {}
+for {set chain 0} {$chain < 36} {incr chain} {
+  if {$chain == 3} continue
+  lappend clk_scan_inputs "scan_in\[$chain\]"
+  lappend clk_scan_outputs "scan_out\[$chain\]"
+}
+set_input_delay {*}[at_mean_arrival clk] -max 250 [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk] -max 250 [get_ports $clk_scan_inputs]
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports $clk_scan_inputs]
+set_output_delay {*}[at_mean_arrival clk] -max 250 [get_ports $clk_scan_outputs]
+set_output_delay {*}[at_mean_arrival clk] -min 0 [get_ports $clk_scan_outputs]
+set_input_delay {*}[at_mean_arrival axi_clk] -max 500 [get_ports {scan_in[3]}]
+set_input_delay {*}[at_mean_arrival axi_clk] -min 0 [get_ports {scan_in[3]}]
+set_output_delay {*}[at_mean_arrival axi_clk] -max 500 [get_ports {scan_out[3]}]
+set_output_delay {*}[at_mean_arrival axi_clk] -min 0 [get_ports {scan_out[3]}]
+
+# resets
+# rst_n and axi_rst_n assert asynchronously and are released only through two-stage reset synchronizers,
+# so their arrival at the synchronizers is bounded and hold is not checked
+set_input_delay {*}[at_mean_arrival clk] 0 [get_ports rst_n]
+set_input_delay {*}[at_mean_arrival axi_clk] 0 [get_ports axi_rst_n]
+set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay 2500 -ignore_clock_latency -from [get_ports axi_rst_n]
+set_false_path -hold -from [get_ports axi_rst_n]

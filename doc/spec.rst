@@ -1,0 +1,421 @@
+=========================
+Baltrum-AOS specification
+=========================
+
+Baltrum-AOS is the near-memory atomic offload scheduler between the host's network-on-chip and two 16-vault memory cubes. It takes reads and atomic operations on four host request ports, folds posted atomics to one address while they wait, holds back requests that must follow an earlier one to the same address, and sends the rest over one credited cube link per slice. Cube responses are released in order and returned on four host response ports.
+
+The design is built in ASAP7 for an 800 MHz core clock. It consists of eight copies of one hardened partition, ``baltrum_slice`` (instances ``u_slice0`` to ``u_slice7``), and the top level ``baltrum_top``, which holds the host ports, both crossbars and the AXI4-Lite configuration port in a hub and a spine between the slices. Slice ``2k`` lies west of the spine and serves cube 0, slice ``2k+1`` lies east of it and serves cube 1, and together they form pair ``k``. Pair 0 is nearest the host ports and the clock entry, pair 3 is farthest. Each slice serves four vaults of its cube. The full design is about 224,000 placed cells and 48 SRAM macros.
+
+Ports, field formats, registers and the outcome of every contention case are specified in Baltrum-AOS interface. This document covers the structure, the timing and the physical plan.
+
+Data flow
+=========
+
+A request is taken on a host port into the hub at the south end of the spine. The hub classifies it as a read, a posted atomic or a returning atomic, hashes its address to a slice and a vault, and broadcasts it up the spine. Two selects beside each pair pick the requests granted to each slice, so every slice can take up to two requests a cycle into its ingress FIFO.
+
+The slice issues one request per cycle. It looks the address up in a four-way in-flight table of 64 sets. A posted atomic that finds an open entry of the same opcode is merged into it. A request that must follow an earlier request to its address waits in the replay queue. Any other request gets a new entry and joins the queue of its vault. A vault queue sends its head entry over the cube link when it holds a link credit and a free cube tag.
+
+Every cube request, posted ones included, gets one cube response. Responses enter on the slice's outer edge, are stored by cube tag and are released in cube tag order, which is dispatch order. Released responses of returning requests travel down the spine to the response crossbar and leave on the host port that sent the request.
+
+Pipeline
+--------
+
+A request handshaken at host edge ``k`` is in cycle 0 up to that edge, and cycle ``n`` ends at edge ``k+n``. Without contention the request is on the link port in cycle 10, so that ``link_req_valid`` is sampled high at edge ``k+10``, for every pair alike and also when the root clock was stopped before the request arrived. The specification's limit is 10 cycles, so no cycle is in reserve. A stage may only be added with this table changed first.
+
+===== =================================================================================== ===================
+cycle work                                                                                place
+===== =================================================================================== ===================
+0     host handshake, slice and vault hash, host input register                           hub
+1     slice credit check, up to two round-robin grants per slice,                         hub
+      request broadcast register
+2     spine wires, two 4:1 selects per slice, slice ingress registers                     spine, slice edge
+3     issue select (replay first, then ingress), tag SRAM read                            slice
+4     four-way compare with whole-set bypass, decision register                           slice
+5     table and tag update, merge operand read, vault queue push                          slice
+6     operand write (allocation, merge or successor), vault arbitration with link         slice
+      credit and cube tag, which closes the entry
+7     wait, read port claimed for the dispatch read                                       slice
+8     dispatch operand read                                                               slice
+9     link request register, loaded from the operand SRAM or the forwarding register      slice
+10    request on the cube link port                                                       slice outer edge
+===== =================================================================================== ===================
+
+Each request writes an operand SRAM at most once, always in cycle 6, so that the write port has one owner (DR-3). The wait in cycle 7 places the dispatch read two cycles after closing, in the cycle in which the write of a merge accepted in the closing cycle lands. That result is taken from the forwarding register in cycle 9, so it is never lost (DR-15).
+
+Top level
+=========
+
+The top level was planned at about 18,000 synthesized cells (estimate), and clock, hold and repeater cells add about 8% when placed. Its first synthesis gives 17,043 cells. The unit figures below are the plan's estimates.
+
+======================= =============================================================================== =====
+unit                    function                                                                        cells
+======================= =============================================================================== =====
+``host_port`` (4)       valid/ready with a two-entry skid buffer so that ready comes from a flop,       3,000
+                        slice and vault hash
+``request_xbar``        one ingress credit counter and one round-robin arbiter per slice granting up to 6,500
+                        two host ports a cycle, four request broadcast registers of 121 bits, two 4:1
+                        selects per slice placed in the spine beside its pair
+``response_xbar``       a four-entry credited response buffer per slice lane, a round-robin arbiter per 5,000
+                        host port over the eight lanes, host response registers
+``axi_config``          AXI4-Lite slave on ``axi_clk``, configuration, status and event counters on     2,000
+                        ``clk``
+``clock_reset``         reset synchronizers, reset done collection, root clock gate, idle hold          500
+``spine_registers`` (4) reset, configuration, busy, reset done and merge event registers of a pair      1,000
+======================= =============================================================================== =====
+
+The request crossbar broadcasts the four host lanes up the spine, so the spine carries four request lanes instead of eight. A host port stalls only when a third request of the same cycle targets its slice or when that slice has no ingress credit. With uniformly hashed addresses this gives about 3.9 requests per cycle (estimate), against about 3.3 with one lane per slice (DR-13).
+
+Slice
+=====
+
+The slice was planned at about 24,000 synthesized cells and six SRAMs (estimate), and clock, hold and repeater cells bring that to about 26,000 when placed. Its first synthesis gives 35,754 cells with ``REPLAY_DEPTH`` 8, so the plan's unit figures below, which are estimates, are low by about half.
+
+================= ================================================================================= =====
+unit              function                                                                          cells
+================= ================================================================================= =====
+``slice_ingress`` boundary lane registers, 8-entry ingress FIFO with two write lanes, credit return 2,500
+``slice_issue``   issue select, ``tag_sram0`` and ``tag_sram1``, compare, whole-set bypass,         4,000
+                  merge, wait, park and allocation decision
+``slice_table``   valid, closed, held, successor, has-waiter and merge class of 256 entries,        3,500
+                  completion decision
+``slice_merge``   ``operand_sram0`` and ``operand_sram1``, 64-bit merge unit (add, min, max, and,   2,500
+                  or, xor), forwarding register
+``slice_replay``  ``REPLAY_DEPTH`` slots with their age order, each waiting on one table entry      3,000
+                  or on its set
+``slice_vault``   four vault queues of 8 entries with room reservation, per-vault link credits,     4,000
+                  link arbiter, dispatch stages, link request register
+``slice_release`` cube tag ring, link response intake, ``map_sram`` and ``data_sram``, in-order     4,000
+                  release, response credits, response lane
+``slice_control`` reset stages, reset done, configuration register, busy                            500
+================= ================================================================================= =====
+
+A table entry is named by its way and set (256 entries). Its tag holds the 31 word-address bits above the set index, so the word address is rebuilt from tag and set. The set index is address bits [8:3] and the tag is address bits [39:9].
+
+SRAMs
+-----
+
+Each SRAM sits behind a wrapper, ``sram_64x64_2p`` around the kit's ``fakeregfile_64x64`` and ``sram_128x64_2p`` around ``fakeregfile_128x64``. Both are two-port macros with one synchronous read port and one masked write port on the same clock. The project writes their simulation models because the kit's models have other ports.
+
+============================ ====== ================================================ ==================== ======================
+instance                     macro  content                                          write port           read port
+============================ ====== ================================================ ==================== ======================
+``tag_sram0``, ``tag_sram1`` 64x64  tags of ways 0 and 1, and of ways 2 and 3,       allocation, cycle 5, lookup, cycle 3
+                                    32 bits a way, by set                            masked to one way
+``operand_sram0``            128x64 operands of ways 0 and 1, by way bit and set     allocation, merge or merge read, cycle 5,
+                                                                                     successor, cycle 6   dispatch read, cycle 8
+``operand_sram1``            128x64 operands of ways 2 and 3, by way bit and set     as ``operand_sram0`` as ``operand_sram0``
+``map_sram``                 128x64 host tag, host port, table entry, opcode, vault, dispatch, cycle 8    release
+                                    tag and address bit 2, by cube tag
+``data_sram``                128x64 returned data, by cube tag                       response intake      release
+============================ ====== ================================================ ==================== ======================
+
+A read and a write of one word at the same edge return unknown read data in the models, and the design never depends on it. Every request carries the whole tag word of its set down the pipeline. A compare whose set was written by one of the two decisions before it takes all four ways from the pipeline instead of the SRAM (DR-5). The cube response error bits are held in flops by cube tag, beside ``data_sram``.
+
+The read port of an operand SRAM has two owners. The dispatch read in cycle 8 has priority, and the vault stage announces it in cycle 7. A merge whose operand read in cycle 5 would fall on the same SRAM in that cycle is sent back to the replay queue (a bounce) and issued again ahead of new requests. A merge into the entry written by the decision just before it needs no read, because it takes the old operand from the forwarding register, so a same-address stream is never bounced after its first request. Each write port has one owner per cycle by construction, and the write multiplexers assert it.
+
+Ordering rules and hazards
+==========================
+
+A slice holds at most one table entry per word address. Address bits [2:0] are not part of the word address. Bit 2 is carried through the pipeline, replay queue, vault queue and link request for CAS32, and is left out of the same-address match (DR-16).
+
+Decisions
+---------
+
+The compare in cycle 4 looks up the request's set and decides one action. It sees the state left by every earlier decision and by the completion of the same cycle through the bypass, so the update of one issue reaches the next issue's compare in one cycle. A posted atomic is mergeable into an entry when merging is enabled, the entry's merge class is the request's opcode, and the entry has no waiter.
+
+=========================== ====================================================================================
+action                      taken when
+=========================== ====================================================================================
+allocate                    no entry matches, the set has a free way, and no older parked request waits on the
+                            same word
+merge                       the entry is open (not closed) and the request is mergeable
+successor first             the entry is closed, holds no successor, and the request is mergeable
+successor merge             the entry is closed, holds a successor, and the request is mergeable
+wait                        an entry matches and none of the above applies, or the entry is held and the request
+                            is not its oldest waiter
+takeover                    the entry is held and the request is its oldest waiter
+park                        no entry matches and the set is full, or an older parked request waits on the same
+                            word
+bounce                      a merge or successor merge whose operand read meets a dispatch read
+=========================== ====================================================================================
+
+Wait, park and bounce send the request to the replay queue. A wait sets the entry's has-waiter bit, and from the next compare on no posted atomic merges into that entry, so no merge overtakes an older waiter (DR-14).
+
+Replay queue
+------------
+
+Every request holds a replay slot from issue until its decision, and keeps it if the decision sends it to replay. Issue from ingress therefore requires a free slot, and a request that reaches the compare can always be parked (DR-17). Issue also requires room in the vault queue of the request's vault, which is reserved at issue and kept by allocate, takeover and successor first, so a reopened entry always finds its place in the queue. Replay goes before ingress at issue select, and among ready slots the oldest is issued first, age being the order in which requests left the ingress FIFO. A bounced request is ready at once. A waiting request becomes ready when its entry is held for it, and a parked request when a way of its set is freed or another parked request of its set has left the queue.
+
+Closing and dispatch
+--------------------
+
+An entry at the head of its vault queue is granted in cycle 6 of its dispatch when its vault has a link credit and a cube tag is free. The grant closes the entry, two cycles before its operand is read (DR-1). A compare in a later cycle sees the entry closed. A merge decided at the compare in the granting cycle itself is still accepted, its result is written to the operand SRAM and the forwarding register at the end of cycle 8 of the dispatch, the cycle of the dispatch read, and the link request register takes it from the forwarding register in cycle 9 (DR-15). A stream of same-address merges therefore cannot hold off dispatch, and no merge is lost to closing (DR-2).
+
+Successor merging and reopen
+----------------------------
+
+A mergeable posted atomic that finds its entry closed forms one successor in that entry's operand word, which is free once the dispatch read is done (DR-18). The first such request writes the successor operand and later ones combine with it, by the same rules as a merge into an open entry. Only the entry's merge class can form a successor. Back-to-back same-address posted atomics therefore keep merging at one per cycle whether or not the first has been dispatched.
+
+Completion
+----------
+
+An entry completes when its cube tag is released in order, not when its response arrives, so ``map_sram`` is read once per cube tag (DR-19). Release reads ``map_sram`` and ``data_sram`` for the oldest cube tag once its response has arrived, and the table decides the completion two cycles later:
+
+- An entry that holds a successor is reopened as open with the successor operand and pushed to its vault queue again.
+- An entry with a waiter is held. It stays valid and matchable, and its oldest waiter becomes ready and takes the entry over. A newer request that matches a held entry waits behind the waiters and never overtakes them (DR-4).
+- Any other entry is freed.
+
+The completion is decided from the entry's state with the decision of that cycle applied, and takes effect one cycle later. A wait or successor-first decision on the entry in that later cycle, which the completion could not see, turns a free into a hold or a reopen. Every cube request gets one cube response, so every entry completes.
+
+Ordering between host ports
+---------------------------
+
+Requests from one host port to one word address are performed at the cube in acceptance order. Between host ports the order is free, except that two requests to one slice granted in the same cycle enter the slice in host-port order, with the lower port in lane 0 and older. Responses of one slice leave in dispatch order, and responses of different slices keep no order.
+
+Design review findings
+----------------------
+
+These rules answer the findings listed in Baltrum-AOS design review:
+
+===== =======================================================================================
+id    rule
+===== =======================================================================================
+DR-1  closing ahead of the dispatch read, forwarding into the link request register
+DR-2  closing bounds dispatch latency under a merge stream
+DR-3  one operand write per request, always in cycle 6
+DR-4  completed entries with waiters stay matchable, the oldest waiter takes over
+DR-5  whole tag word carried and bypassed for both ways
+DR-6  root gate enable terms and four-cycle hold, busy raised no later than the credit return
+DR-7  reset done return, ready held low until every slice is out of reset
+DR-8  ``rst_n`` also resets the cube link controllers, link inputs ignored during reset
+DR-9  AXI4-Lite transfers across a core reset answered with SLVERR, stale completions dropped
+DR-10 one insertion target for every branch, skew split 40, 40 and 20 ps
+DR-11 unit tables count synthesized cells, placed cells add about 8%
+DR-12 bumps on a 35 um grid per rail, IR split checked after the first grid run
+DR-13 two request lanes per slice
+DR-14 has-waiter bit, no merge into an entry with a waiter
+DR-15 dispatch read in cycle 8, link request register in cycle 9
+DR-16 address bit 2 carried to the link for CAS32
+DR-17 set-full requests parked in the replay queue with a reserved slot
+DR-18 successor merging and reopen
+DR-19 completion at in-order release
+DR-20 outline stated as width by height, short edge on the spine
+===== =======================================================================================
+
+The issue pipeline and the message protocol between host, slice and cube are model-checked, as described in Protocol models.
+
+Clocks
+======
+
+``clk`` runs at 1.25 ns. ``axi_clk`` runs at 2.5 ns on its own pin, and each of its rising edges is aligned with a rising edge of ``clk``. The two clocks are synchronous, so transfers between them are timed as ordinary paths and need no synchronizer. There are no asynchronous clocks.
+
+``clk`` enters at the south end of the spine and splits at the root into an always-on branch and the root clock gate. The always-on branch clocks the host input registers, the configuration registers and the idle control. The gated branch clocks everything else, including the hub and spine flops, all slices and their SRAM clock pins. Both branches and the ``axi_clk`` tree are balanced to one insertion target, so that the host port registers on either branch lie within the port register window of each other (DR-10).
+
+Clock tree budget
+-----------------
+
+The specification's limits are 590 ps of insertion from the clock pin to every flop and SRAM clock pin, and 100 ps of skew across both levels.
+
+========================================== ====== ====================================================
+item                                       budget note
+========================================== ====== ====================================================
+top tree, clock pin to slice clock pins    250 ps one tap per pair up the spine
+slice tree, slice clock pin to flops       200 ps
+insertion                                  450 ps 140 ps margin against 590 ps
+skew across top sinks and slice clock pins 40 ps
+skew inside a slice                        40 ps
+slice timing view against its routed tree  20 ps  margin
+SRAM clock pins                            -25 ps at most this early against the slice's register tree
+========================================== ====== ====================================================
+
+The top tree runs from the root gate up the spine with one tap per pair, reaching each slice clock pin at mid-height on its spine edge, and delay-matched branches feed the hub and spine flop groups and the always-on branch. SRAM clock pins are hung on the register tree after it is built. Running them up to 25 ps early adds that much to the hold margin of every SRAM input (the macros need 50 ps of hold), at the cost of 25 ps of setup on SRAM inputs, which lie on short paths.
+
+Hold
+----
+
+Hold is checked at the fast corner with 10 ps of uncertainty. A flop-to-flop path with no logic holds while the capture clock is late by less than the launch flop's clock-to-output delay less the uncertainty. The kit's LVT scan flop (SDFHx1) has about 30 ps of clock-to-output delay at the fast corner in its Liberty, which leaves about 20 ps. Spine-to-slice port paths can see up to 80 ps between top sinks and slice flops under the skew split, so they carry up to about 60 ps of hold buffers. For the 350 port paths of a slice that is about 1,400 buffers of 0.058 um2, or 1.5% of the slice's cell area (estimate). The always-on branch is matched to the gated one so that the about 460 host input bits need none (DR-10). SRAM inputs, with the clock pin up to 25 ps early, are short by about 5 ps at most against the macros' 50 ps hold (estimate, the SRAM views are typical only). Hold buffers must stay under 10% of cell area at each level.
+
+Resets
+======
+
+``rst_n`` resets the core domain and ``axi_rst_n`` the AXI4-Lite slave. Both are active low, asserted asynchronously at a two-stage ``reset_synchronizer`` on their own clock and released synchronously through it. Every other flop has a synchronous reset.
+
+The core reset leaves the synchronizer on the always-on branch and takes two paths. The spine registers it once per pair on the gated clock and sends it to the slice's ``rst_n`` port, where the slice registers it again at the boundary and spreads it through its own reset stages. Each slice returns ``reset_done`` from its last stage, and the spine registers it once per pair. The top counts a slice as done only after it has seen that slice's ``reset_done`` low since the release, so a level left over from before the reset is not taken. The host ports, both crossbars and the AXI4-Lite ready logic are held in reset by the core ready signal, which is the synchronizer output and the collected reset done of all eight slices. Host ready and the AXI4-Lite ready outputs therefore stay low from the assertion of ``rst_n`` until every slice has returned ``reset_done``, and the root clock gate stays on for that time (DR-7).
+
+``rst_n`` also resets the cube link controllers, so both ends of every link restart with full credits and nothing outstanding, and a slice ignores its link inputs until its reset is done (DR-8). ``axi_rst_n`` resets only the AXI4-Lite handshake state, never configuration or traffic (DR-9). What each reset alone and both together do at the ports is given in Baltrum-AOS interface.
+
+Minimum reset lengths
+---------------------
+
+Edges are counted from the first rising edge of ``clk`` after ``rst_n`` falls, and again from the first edge after it rises. A register stage is released at the edge at which its output rises, and a block of logic at the first edge at which it runs. The synchronizer output falls at once and rises at the second edge after ``rst_n`` rises, so every register of the reset path sees the reset for two edges more than ``rst_n`` lasts. The table gives the stages of the top and slice RTL.
+
+====================================== ========= =================== ===============
+stage                                  clock     first edge in reset edge of release
+====================================== ========= =================== ===============
+synchronizer output                    always-on at once             2
+reset done collection, idle hold,      always-on 1, which also opens 3
+configuration registers                          the root gate
+spine reset register of each pair      gated     2                   3
+slice boundary reset register          gated     3                   4
+slice reset stage                      gated     4                   5
+slice logic, ``reset_done``            gated     5                   6
+spine ``reset_done`` register          gated     6                   7
+core ready (reset done collected)      always-on at once             8
+host ports and crossbars               both      1 or 2              9     
+====================================== ========= =================== ===============
+
+Host ready therefore rises at edge 9 after the release, and the first request can be taken at edge 10. AWREADY and ARREADY can rise at the first ``axi_clk`` edge after edge 8.
+
+Each stage passes the reset on at full length, so the pulse reaches every stage of every pair however short it is, and the end of the reset is set by the reset done return, not by ``rst_n``. The root gate opens at edge 1 because the reset done collection is cleared, so the gated stages run even when the clock was stopped.
+
+The minimum length is set by the cube link controllers, which share ``rst_n``. The slice keeps dispatching until its logic enters reset at edge 5, so ``link{s}_req_valid`` can still be high when sampled at edge 5. A controller that left reset before that edge would take the request, return its credit and answer it after the slice had cleared its credits and cube tags (DR-8). ``rst_n`` must therefore stay low for at least 5 ``clk`` cycles, so that every controller is still in reset at edge 5. The host side needs less, because the host ports, crossbars and response buffers are held in reset by core ready from the assertion until edge 9 after the release, and drop whatever the slices send them in that time.
+
+The AXI4-Lite handshake registers are cleared at the first ``axi_clk`` edge of ``axi_rst_n``, so BVALID and RVALID are low from the second. The AXI4-Lite master, reset by the same ``axi_rst_n``, must be in reset at both edges, so ``axi_rst_n`` must stay low for at least 2 ``axi_clk`` cycles. The core side drops a completion owed to a cleared transfer at the first ``clk`` edge after the transfer's pending flag is cleared, and the slave takes no new transfer before that.
+
+Idle and the root clock gate
+============================
+
+The root clock gate stops the gated branch when no work is pending, to meet the specification's idle power limit. Its enable is the OR of these terms:
+
+- every valid bit in the hub and spine (host input, broadcast, response lane buffers, host response registers),
+- every hub credit counter away from its reset value,
+- the busy output of every slice,
+- a configuration value that not every pair's spine register holds yet,
+- the reset done collection not yet complete.
+
+The enable stays on for four cycles after the last term falls, and ``scan_en`` drives the gate's test enable. The valid bits of the host input registers, which are on the always-on branch, go into the gate without a further register. A request taken at edge 0 opens the gate in cycle 1, so the gated broadcast register loads it at edge 2 and no cycle is lost. A slice reports busy while any request, entry, cube tag, link credit or response is outstanding, and raises busy no later than the cycle in which it returns the ingress credit of the request that made it busy. No request, response or link input is held behind a stopped clock (DR-6).
+
+Floorplan
+=========
+
+Slice outline
+-------------
+
+The slice outline is a rectangle of aspect 1.5 at 53% starting utilization of cells and SRAMs, with its short edge on the spine. It is derived from the scan-inserted synthesis and fixed at RTL freeze. The width is kept to a multiple of 1.728 um (32 sites, and a whole number of tracks on every vertical layer up to M7), so that a mirrored copy stays on track, and the height to a multiple of 2.16 um (8 rows and 45 M4 tracks), so that the SRAM pins at the north edge land on M4 tracks.
+
+====================== ==================================== ============== ===============
+item                   derivation                           plan estimate  first synthesis
+====================== ==================================== ============== ===============
+``fakeregfile_64x64``  kit LEF                              8.36 x 28.0 um 8.36 x 28.0 um
+``fakeregfile_128x64`` kit LEF                              8.36 x 33.6 um 8.36 x 33.6 um
+SRAM area              2 x 234.1 + 4 x 280.9 um2            1,591.7 um2    1,591.7 um2
+standard cells         scan-inserted synthesis              24,000 cells   35,754 cells
+standard-cell area                                          3,398 um2      5,480.8 um2
+outline area           (cells + SRAMs) / 0.53               9,415 um2      13,345 um2
+width                  sqrt(1.5 x area), on a 1.728 um grid 119.2 um       141.696 um
+height, the spine edge width / 1.5, on a 2.16 um grid       79.9 um        95.040 um
+utilization            (cells + SRAMs) / outline            53%            52.5%
+====================== ==================================== ============== ===============
+
+The plan estimate counts 24,000 synthesized cells at an average of 0.142 um2 (estimate). The first synthesis of the slice flow (yosys, ``REPLAY_DEPTH`` 8) gives 35,754 cells and 4,913.5 um2, of which 7,781 flops are then swapped to scan flops, and its floorplan gives the outline in the last column. The outline is 141.696 um wide and 95.040 um high. The plan's first estimate, written as 79 by 119 um, must be read as 119 um wide and 79 um high, because the short edge is the one that faces the spine. In slice coordinates the spine edge is east and the outer edge west.
+
+Ingress, issue and merge lie in the eastern part of the slice, near the spine edge. Vault queues, the link request register and release lie in the western part, near the outer edge. The six SRAMs stand unrotated in three columns, one macro flush with the north edge and one flush with the south edge of each column:
+
+==================== =============== ====================== ====================== ==================
+column               orientation     north                  south                  pins face
+==================== =============== ====================== ====================== ==================
+17% of the width     MY              ``map_sram``           ``data_sram``          east, release
+50% of the width     MY              ``operand_sram0``      ``tag_sram0``          east, issue
+73% of the width     R0              ``operand_sram1``      ``tag_sram1``          west, issue
+==================== =============== ====================== ====================== ==================
+
+The two eastern columns face each other across the channel of the issue and merge logic. The macros' signal pins are on M4 along one long edge, and the macros block M1 to M3. A column leaves 33.4 um between its macros in the east and 27.8 um in the west for cells and routing.
+
+Spine-edge pins are placed on M4 along the east edge in bus order, 348 pins, with ``clk`` at mid-height where the top's tree taps each pair. Outer-edge pins are placed on M4 along the west edge, 214 pins. The slice routes on M1 to M5 and brings its supply pins up on M5.
+
+Top die
+-------
+
+============ ========================================================= ================
+item         derivation                                                first synthesis
+============ ========================================================= ================
+die width    6.048 + 141.696 + 40 + 141.696 + 6.048, on the site grid  335.502 um
+die height   20 + 4 x 95.04 + 3 x 4 + 0.54, on the row grid, then 0.54 413.370 um
+west slice x edge strip                                                6.048 um
+east slice x 6.048 + 141.696 + 40                                      187.744 um
+pair ``k`` y 20 + k x (95.04 + 4)                                      20 um for pair 0
+============ ========================================================= ================
+
+The die follows from the slice outline and is 335.502 by 413.370 um with the first synthesis. A hub band 20 um high runs along the south edge and holds the host ports, the arbiters, the broadcast registers, the response crossbar, the configuration port and the clock and reset logic. The spine is 40 um wide between two columns of four slices. West slices are placed in orientation R0 and east slices in MY, so every spine edge faces the spine. The channels between slices of a column are 4 um, against the specification's 12 um, and hold no cells. A strip of 6.048 um along the east and west edges holds the link port buffers and the well taps beside each slice, and the core stands two rows in from the die edge. The top's first placement holds 22,867 cells (3,742 um2) after repair.
+
+Host, AXI4-Lite, scan, clock and reset pins lie in the middle 160 um of the south edge, host ports 0 and 1 to the west of the clock and configuration pins and host ports 2 and 3 to the east. Link pins of each slice lie on the east or west die edge beside that slice. The top routes on M1 to M7 and may cross the slices on M6 and M7. M8 and M9 carry power.
+
+The spine carries about 1,300 vertical signal wires at the hub: four request lanes of 121 bits, eight response lanes of 82 bits, and about 150 control and scan wires. A 40 um spine holds 833 M5 and 625 M7 tracks, about 1,300 after the power straps, and M3 between the select cells adds more (estimate). Response lanes of a pair may route over its slices on M7 to relieve the spine.
+
+Buffer depths
+=============
+
+Each credited buffer is sized against its loop, counted from the cycle in which a credit is spent to the first cycle in which the returned credit can be spent again. The loops below are those of the top and slice RTL.
+
+======================== ===== =================================================== ============== ===================
+buffer                   depth loop                                                cycles         rate covered
+======================== ===== =================================================== ============== ===================
+slice ingress FIFO       8     grant, lane and boundary registers, issue, credit   5              one per cycle with
+                               output register, top credit register, counter                      three for bursts
+response buffer per lane 4     release, ``map_sram`` read, response register, lane 6              0.67 per cycle
+                               buffer, host register and pop, credit register,
+                               slice credit register, counter
+link buffers per vault   8     grant to port (4), link controller, credit input    6 + controller one per cycle up to
+                               register and counter (2)                                           2 cycles in the
+                                                                                                  controller
+cube tags                128   grant to port (4), cube latency, response intake    7 + cube       one per cycle up to
+                               and release (3)                                                    121 cycles of cube
+                                                                                                  latency
+======================== ===== =================================================== ============== ===================
+
+The ingress loop needs five credits at the slice's issue rate of one per cycle, so the other three absorb two-lane bursts. The response loop limits one slice to four returning responses in six cycles, 0.67 per cycle. Four requests a cycle spread over eight slices bring each slice at most 0.5 returning requests per cycle, so the limit binds only under a sustained overload of one slice. A vault held at one request per cycle needs its link controller to return each credit within two cycles of the request. With the slice's one request per cycle shared by four vaults, each vault's loop may be four times as long. Cube tags are released in order, so one slow response holds every tag behind it, and 128 tags keep one request per cycle flowing with up to 121 cycles of cube latency.
+
+Timing budgets
+==============
+
+Every path is timed at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 35 ps of setup uncertainty, and hold is also timed at the fast corner with 10 ps of uncertainty. The specification's I/O delays are 550 ps for the host ports, 440 ps for the cube links and 1.25 ns for AXI4-Lite.
+
+Slice port budgets
+------------------
+
+Every slice port is registered at the boundary, so each path across it is a flop, wire and a flop in 1,215 ps (the period less the setup uncertainty). Inside the slice a port path is only the boundary flop and its pin wire, so most of that is given to the top, which has the spine to cross.
+
+================================ ============= ====== ========================================
+ports                            outside (max) inside outside path
+================================ ============= ====== ========================================
+spine-edge inputs, scan inputs   800 ps        415 ps spine or broadcast register, spine wire,
+                                                      4:1 select
+spine-edge outputs, scan outputs 850 ps        365 ps spine wire down to the response buffer
+                                                      or spine register
+outer-edge inputs and outputs    440 ps        775 ps link controller, edge strip buffer
+================================ ============= ====== ========================================
+
+The inside figure is 1,215 ps less the outside figure. Minimum input and output delays are 0 ps, so hold at the ports is closed with the clock arrivals of both levels, and the sign-off clock check holds the port registers of each level to a window around their mean clock arrival (5% of the period on ASAP7).
+
+Power
+=====
+
+The static IR drop limit of 2% per rail is shared between the levels because their drops add: 0.4% inside the slice and 1.6% at the top. The split is checked after the first grid run of each level.
+
+The slice grid uses M1 and M2 rails with M4 and M5 straps and brings its supply pins up on M5. The top joins them with M6 and M7 straps under an M8 and M9 mesh. VDD and VSS bumps stand each on a 35 um grid, with VSS offset by half a pitch in both axes, and two M8 and two M9 straps of each rail run under every bump pad. Sign-off takes the strap area under each 16 um pad as its source.
+
+SRAM power dominates the slice's density. The specification assumes 1.6 mW for each 64x64 macro and 2.2 mW for each 128x64 macro at 800 MHz, 12.0 mW per slice and 96 mW in all, or about 0.9 W/mm2 over the present slice outline and 1.3 W/mm2 over the planned one. These figures are given to sign-off as each macro's power, and the kit's own Liberty power of these macros is removed from a run-time copy so that it is not counted twice.
+
+The standard-cell idle power, with no request pending and the root gate closed, must be at most 15% of the sustained-workload figure, which comes from the activity of the ``workload`` run. With the gate closed only the always-on branch (host input registers, configuration registers and idle control) toggles, and the rest is leakage.
+
+Cell mix
+========
+
+RVT is the default threshold, LVT serves flops and the clock tree, and SLVT is limited to 28% of cells at each level. Hold buffers must stay under 10% of cell area.
+
+Test
+====
+
+Scan flops (SDFH) replace every flop except those of the reset synchronizers. There are 36 chains, chains 0 to 3 in the top and chains ``4+4s`` to ``7+4s`` in slice ``s``. Each chain stays in one clock domain, so none needs a lockup latch. Chain 3 of the top holds the ``axi_clk`` flops and every other chain is clocked by ``clk``. The root gate and the clock gates that synthesis inserts (49 in a slice at the first synthesis) are ICGs with ``scan_en`` on the test enable. Scan shift runs at 100 MHz, with both clocks at 10 ns and ``scan_en`` high.
+
+Sizing
+======
+
+``REPLAY_DEPTH`` is the main area lever of the slice. It is 8 as planned and may be set from 4 to 12 without a change in throughput. It is set at RTL freeze from scan-inserted syntheses, to come nearest the slice's planned size.
+
+A replay slot holds a request (64-bit operand, 31-bit tag, set index, address bit 2, opcode, host tag, host port and vault, 121 bits in all), the table entry it waits on, its wait kind and state bits, and one row of the age matrix, about 140 flops at depth 8 with their load, select and park-match logic. A step of one slot therefore costs about 300 cells (estimate), and the age matrix grows with the square of the depth. The cost of a step is measured as the difference in cell count and area between scan-inserted syntheses at depths 4, 8 and 12, and the runs table records the figures. Note that every request holds a slot from issue to its decision, so two slots are in use under full traffic and depth 4 leaves two for waiting and parked requests.
+
+Verification
+============
+
+The top testbench is self-checking from this document and Baltrum-AOS interface, and its runs are ``workload``, ``random``, ``merge``, ``replay``, ``conflict``, ``backpressure``, ``config``, ``reset_core``, ``reset_axi``, ``reset_both`` and ``idle``. The ``workload`` run offers a request on every host port every cycle, at most two of a cycle's four to one slice, with a mix of every opcode and address reuse, and must give 4.00 requests per cycle. The ``merge`` run sends back-to-back same-address posted atomics and must give 1.00 merges per cycle, both with the entry held undispatched for want of a link credit and with free credits. The ``random`` run uses uniformly hashed addresses and reports its rate. The reset runs hold each reset for its minimum length, alone and together, from a random point in traffic and in each cycle of an AXI4-Lite transfer, and offer a request and an AXI4-Lite access in the first cycle after the reset. The slice has a testbench of its own for coverage and mutants. Baltrum-AOS design review names the run that covers each finding.

@@ -1,0 +1,66 @@
+# outline
+# the width is a multiple of 1.728 um (sites and the M1 to M7 vertical tracks), so a mirrored copy stays on track,
+# and the height a multiple of 2.16 um (rows and M4 tracks), so the SRAM pins at the north edge land on M4 tracks
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+if {[info exists core_size]} {
+  lassign $core_size width height
+} else {
+  set width [expr {sqrt(($cell_area + $macro_area) / $core_utilization * $aspect_ratio)}]
+  set height [expr {$width / $aspect_ratio}]
+}
+set width [expr {1.728 * round($width / 1.728)}]
+set height [expr {2.16 * round($height / 2.16)}]
+puts [format "outline: %.3f x %.3f um, cells %.1f um2, SRAMs %.1f um2, utilization %.1f%%" \
+  $width $height $cell_area $macro_area [expr {100 * ($cell_area + $macro_area) / ($width * $height)}]]
+
+# the block has no ring, so core and die are one
+initialize_floorplan -die_area "0 0 $width $height" -core_area "0 0 $width $height" -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+
+# SRAMs
+# Each column holds one SRAM flush with the north edge and one flush with the south edge.
+# The tag and operand SRAMs form two columns in the eastern half whose pins face each other across
+# the channel of the issue and merge logic. Map and data SRAMs face east, towards the release logic.
+set sram_columns {
+  0.17 MY map_sram  data_sram
+  0.50 MY operand_sram0 tag_sram0
+  0.73 R0 operand_sram1 tag_sram1
+}
+foreach {position orientation north south} $sram_columns {
+  foreach name [list $north $south] edge {north south} {
+    set found {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock] && [string match "*$name*" [$inst getName]]} {
+        lappend found $inst
+      }
+    }
+    if {[llength $found] != 1} {
+      error "expected one SRAM named *$name*, found [llength $found]"
+    }
+    set inst [lindex $found 0]
+    set master [$inst getMaster]
+    set x [expr {0.054 * round($position * $width / 0.054)}]
+    set y [expr {$edge eq "north" ? $height - [um [$master getHeight]] : 0.0}]
+    $inst setOrient $orientation
+    $inst setLocation [dbu $x] [dbu $y]
+    $inst setPlacementStatus FIRM
+    puts "macro $name ([$inst getName]): $orientation at [format {%.3f %.3f} $x $y]"
+  }
+}
+
+# every SRAM must have been placed by name
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && ![$inst isPlaced]} {
+    error "SRAM [$inst getName] has no place in the floorplan"
+  }
+}

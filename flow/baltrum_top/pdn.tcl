@@ -1,0 +1,49 @@
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# bump grid: each rail on a 35 um square grid, VSS offset by half a pitch in both axes
+set bump_pitch 35.0
+set bump_pad 16.0
+set die [$block getDieArea]
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+set columns [expr {int(floor(($die_width - $bump_pad) / ($bump_pitch / 2))) + 1}]
+set rows [expr {int(floor(($die_height - $bump_pad) / ($bump_pitch / 2))) + 1}]
+set bump_x0 [expr {($die_width - ($columns - 1) * $bump_pitch / 2) / 2}]
+set bump_y0 [expr {($die_height - ($rows - 1) * $bump_pitch / 2) / 2}]
+
+# two M8 and two M9 straps of each rail run under every bump pad, centred 4 um either side of it
+set mesh_width 1.6
+set mesh_offset 4.0
+set core [$block getCoreArea]
+
+define_pdn_grid -name top -voltage_domains CORE -pins {M9}
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0
+foreach side {-1 1} {
+  set x [expr {$bump_x0 + $side * $mesh_offset - [um [$core xMin]]}]
+  set y [expr {$bump_y0 + $side * $mesh_offset - [um [$core yMin]]}]
+  add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing [expr {$bump_pitch / 2 - $mesh_width}] \
+    -pitch $bump_pitch -offset $y -starts_with POWER
+  add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing [expr {$bump_pitch / 2 - $mesh_width}] \
+    -pitch $bump_pitch -offset $x -starts_with POWER
+}
+
+# cut pitches above M6 keep the via arrays inside the deck's cut spacing
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid top -layers {M7 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# the slices bring their supply pins up on M5
+define_pdn_grid -name slice -voltage_domains CORE -macro -cells baltrum_slice -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid slice -layers {M5 M6}
+
+pdngen

@@ -1,0 +1,254 @@
+module slice_replay
+  import baltrum_pkg::*;
+  import baltrum_inflight_pkg::*;
+#(
+  parameter int DEPTH = 8,
+  localparam int SLOT_WIDTH = $clog2(DEPTH)
+) (
+  input  logic clk,
+  input  logic reset_n,
+  input  logic scan_en,
+  input  logic [VAULTS-1:0] vault_room,
+  output logic candidate_valid,
+  output request_t candidate_request,
+  output logic [SLOT_WIDTH-1:0] candidate_slot,
+  output logic candidate_takeover,
+  output logic candidate_parked,
+  output logic new_slot_valid,
+  output logic [SLOT_WIDTH-1:0] new_slot,
+  input  logic issue_valid,
+  input  logic issue_from_replay,
+  input  logic [SLOT_WIDTH-1:0] issue_slot,
+  input  logic lookup_valid,
+  input  logic [ADDRESS_TAG_WIDTH-1:0] lookup_tag,
+  input  logic [SET_INDEX_WIDTH-1:0] lookup_set,
+  input  logic [SLOT_WIDTH-1:0] lookup_slot,
+  output logic park_hit,
+  input  logic decision_valid,
+  input  action_t decision_action,
+  input  request_t decision_request,
+  input  logic [ENTRY_WIDTH-1:0] decision_entry,
+  input  logic [SLOT_WIDTH-1:0] decision_slot,
+  input  logic decision_parked,
+  input  logic decision_takeover,
+  input  completion_t completion_action,
+  input  logic [ENTRY_WIDTH-1:0] completion_entry,
+  output logic others_waiting,
+  output logic busy
+);
+
+  logic [DEPTH-1:0] slot_valid;
+  logic [DEPTH-1:0] in_flight;
+  logic [DEPTH-1:0] ready;
+  logic [DEPTH-1:0] takeover;
+  wait_kind_t kind [DEPTH];
+  logic [ENTRY_WIDTH-1:0] entry [DEPTH];
+  request_t request [DEPTH];
+
+  // older[i][j]: slot i holds an older request than slot j
+  logic [DEPTH-1:0] older [DEPTH];
+  logic [DEPTH-1:0] younger_than [DEPTH];
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      for (int j = 0; j < DEPTH; j++) begin
+        younger_than[j][i] = older[i][j];
+      end
+    end
+  end
+
+  // oldest ready slot with room in its vault
+  logic [DEPTH-1:0] eligible;
+  logic [DEPTH-1:0] select;
+
+  always_comb begin
+    for (int k = 0; k < DEPTH; k++) begin
+      eligible[k] = slot_valid[k] && !in_flight[k] && ready[k] && vault_room[request[k].vault];
+    end
+    for (int k = 0; k < DEPTH; k++) begin
+      select[k] = eligible[k] && ((eligible & younger_than[k]) == '0);
+    end
+  end
+
+  always_comb begin
+    candidate_request = '0;
+    candidate_slot = '0;
+    candidate_takeover = 1'b0;
+    candidate_parked = 1'b0;
+    for (int k = 0; k < DEPTH; k++) begin
+      if (select[k]) begin
+        candidate_request = candidate_request | request[k];
+        candidate_slot = candidate_slot | SLOT_WIDTH'(k);
+        candidate_takeover = candidate_takeover | takeover[k];
+        candidate_parked = candidate_parked | (kind[k] == WAIT_SET);
+      end
+    end
+  end
+
+  assign candidate_valid = (eligible != '0);
+
+  // free slot for a new request
+  always_comb begin
+    new_slot = '0;
+    for (int k = DEPTH - 1; k >= 0; k--) begin
+      if (!slot_valid[k]) begin
+        new_slot = SLOT_WIDTH'(k);
+      end
+    end
+  end
+
+  assign new_slot_valid = (slot_valid != '1);
+
+  // parked requests ahead of the looked-up one
+  logic [DEPTH-1:0] parked;
+  logic [DEPTH-1:0] park_match;
+  logic decision_park_match;
+
+  always_comb begin
+    for (int k = 0; k < DEPTH; k++) begin
+      parked[k] = slot_valid[k] && !in_flight[k] && (kind[k] == WAIT_SET);
+      park_match[k] = parked[k] && (request[k].tag == lookup_tag) && (request[k].set == lookup_set) && older[k][lookup_slot];
+    end
+  end
+
+  assign decision_park_match = decision_valid && ((decision_action == ACTION_PARK) || (decision_action == ACTION_NO_ROOM)) && (decision_request.tag == lookup_tag) && (decision_request.set == lookup_set) && older[decision_slot][lookup_slot];
+  assign park_hit = lookup_valid && ((park_match != '0) || decision_park_match);
+
+  // a held entry wakes its oldest waiter, which takes the entry over
+  logic [DEPTH-1:0] hold_candidates;
+  logic [DEPTH-1:0] hold_oldest;
+  logic decision_waits_on_hold;
+
+  assign decision_waits_on_hold = decision_valid && (decision_action == ACTION_WAIT) && (decision_entry == completion_entry);
+
+  always_comb begin
+    hold_candidates = '0;
+    if (completion_action == COMPLETE_HOLD) begin
+      for (int k = 0; k < DEPTH; k++) begin
+        hold_candidates[k] = slot_valid[k] && !in_flight[k] && (kind[k] == WAIT_ENTRY) && (entry[k] == completion_entry);
+      end
+      if (decision_waits_on_hold) begin
+        hold_candidates[decision_slot] = 1'b1;
+      end
+    end
+    for (int k = 0; k < DEPTH; k++) begin
+      hold_oldest[k] = hold_candidates[k] && ((hold_candidates & younger_than[k]) == '0);
+    end
+  end
+
+  assign others_waiting = ((hold_candidates & ~hold_oldest) != '0);
+
+  // a freed way, or a parked request that found its place, wakes the parked requests of that set
+  logic set_free;
+  logic set_leave;
+  logic [DEPTH-1:0] set_wake;
+  logic decision_set_wake;
+
+  assign set_free = (completion_action == COMPLETE_FREE);
+  assign set_leave = decision_valid && decision_parked && (decision_action != ACTION_PARK) && (decision_action != ACTION_NO_ROOM);
+
+  always_comb begin
+    for (int k = 0; k < DEPTH; k++) begin
+      set_wake[k] = parked[k] && ((set_free && (request[k].set == completion_entry[SET_INDEX_WIDTH-1:0])) || (set_leave && (request[k].set == decision_request.set)));
+    end
+  end
+
+  assign decision_set_wake = set_free && (decision_request.set == completion_entry[SET_INDEX_WIDTH-1:0]);
+
+  // slot state
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      slot_valid <= '0;
+      in_flight <= '0;
+      ready <= '0;
+      takeover <= '0;
+    end else begin
+      for (int k = 0; k < DEPTH; k++) begin
+        if (issue_valid && (issue_slot == SLOT_WIDTH'(k))) begin
+          slot_valid[k] <= 1'b1;
+          in_flight[k] <= 1'b1;
+          ready[k] <= 1'b0;
+          takeover[k] <= 1'b0;
+        end else if (decision_valid && (decision_slot == SLOT_WIDTH'(k))) begin
+          if (goes_to_replay(decision_action)) begin
+            in_flight[k] <= 1'b0;
+            ready[k] <= (decision_action == ACTION_BOUNCE) || (decision_action == ACTION_NO_ROOM) || hold_oldest[k] || ((decision_action == ACTION_PARK) && decision_set_wake);
+            takeover[k] <= hold_oldest[k] || ((decision_action == ACTION_NO_ROOM) && decision_takeover);
+          end else begin
+            slot_valid[k] <= 1'b0;
+            in_flight[k] <= 1'b0;
+          end
+        end else begin
+          if (hold_oldest[k] || set_wake[k]) begin
+            ready[k] <= 1'b1;
+          end
+          if (hold_oldest[k]) begin
+            takeover[k] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // waiting request, on a gated clock per slot
+  logic [DEPTH-1:0] slot_write;
+  logic [DEPTH-1:0] slot_clock;
+
+  always_comb begin
+    for (int k = 0; k < DEPTH; k++) begin
+      slot_write[k] = decision_valid && (decision_slot == SLOT_WIDTH'(k)) && goes_to_replay(decision_action);
+    end
+  end
+
+  for (genvar k = 0; k < DEPTH; k++) begin : g_slot
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(slot_write[k]),
+      .test_enable(scan_en),
+      .gated_clk(slot_clock[k])
+    );
+
+    request_t stored_request;
+    logic [ENTRY_WIDTH-1:0] stored_entry;
+    wait_kind_t stored_kind;
+
+    always_ff @(posedge slot_clock[k]) begin
+      stored_request <= decision_request;
+      stored_entry <= decision_entry;
+      case (decision_action)
+        ACTION_WAIT: stored_kind <= WAIT_ENTRY;
+        ACTION_PARK: stored_kind <= WAIT_SET;
+        ACTION_NO_ROOM: stored_kind <= WAIT_SET;
+        default: stored_kind <= WAIT_NONE;
+      endcase
+    end
+
+    assign request[k] = stored_request;
+    assign entry[k] = stored_entry;
+    assign kind[k] = stored_kind;
+  end
+
+  // age: a newly reserved slot is younger than every occupied one
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < DEPTH; k++) begin
+      if (issue_valid && !issue_from_replay && (issue_slot == SLOT_WIDTH'(k))) begin
+        older[k] <= '0;
+        for (int j = 0; j < DEPTH; j++) begin
+          if (j != k) begin
+            older[j][k] <= slot_valid[j];
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n && issue_valid) begin
+      assert (issue_from_replay ? (slot_valid[issue_slot] && !in_flight[issue_slot]) : !slot_valid[issue_slot])
+        else $error("replay slot issued twice");
+    end
+  end
+
+  assign busy = (slot_valid != '0);
+
+endmodule

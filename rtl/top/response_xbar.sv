@@ -1,0 +1,108 @@
+module response_xbar
+  import baltrum_pkg::*;
+(
+  input  logic                                  clk,
+  input  logic                                  reset_n,
+  input  logic [7:0]                            slice_rsp_valid,
+  input  logic [7:0][SLICE_RESPONSE_WIDTH-1:0]  slice_rsp_data,
+  output logic [7:0]                            slice_rsp_credit,
+  output logic [3:0]                            host_rsp_valid,
+  input  logic [3:0]                            host_rsp_ready,
+  output logic [3:0][RESPONSE_WIDTH-1:0]        host_rsp_data,
+  output logic [3:0]                            delivered,
+  output logic                                  active
+);
+
+  // bits [79:77] of a response are zero by format and are not stored
+  localparam int STORED_WIDTH = RSP_BAD_OPCODE_BIT + 1;
+
+  // response buffers by slice lane
+  logic [7:0]              buffer_valid;
+  logic [7:0][1:0]         buffer_port;
+  logic [STORED_WIDTH-1:0] buffer_response [SLICES];
+  logic [7:0]              buffer_pop;
+
+  for (genvar slice = 0; slice < SLICES; slice++) begin : slice_lane
+    response_buffer #(
+      .WIDTH(STORED_WIDTH + 2)
+    ) u_buffer (
+      .clk(clk),
+      .reset_n(reset_n),
+      .push(slice_rsp_valid[slice]),
+      .push_data({slice_rsp_data[slice][SLICE_RESPONSE_WIDTH-1 -: 2], slice_rsp_data[slice][STORED_WIDTH-1:0]}),
+      .pop(buffer_pop[slice]),
+      .head_valid(buffer_valid[slice]),
+      .head_data({buffer_port[slice], buffer_response[slice]}),
+      .credit(slice_rsp_credit[slice])
+    );
+  end
+
+  // round-robin arbiter and response register per host port
+  logic [7:0] host_grants [HOST_PORTS];
+  logic [3:0] host_load;
+
+  for (genvar port = 0; port < HOST_PORTS; port++) begin : host_lane
+    logic [7:0]              requests;
+    logic [2:0]              pointer;
+    logic [2:0]              chosen;
+    logic                    found;
+    logic [7:0]              grants;
+    logic [STORED_WIDTH-1:0] selected;
+    logic [STORED_WIDTH-1:0] response;
+
+    for (genvar slice = 0; slice < SLICES; slice++) begin : slice_request
+      assign requests[slice] = buffer_valid[slice] && (buffer_port[slice] == 2'(port));
+    end
+
+    always_comb begin
+      found = 1'b0;
+      chosen = pointer;
+      for (int offset = SLICES - 1; offset >= 0; offset--) begin
+        if (requests[pointer + 3'(offset)]) begin
+          found = 1'b1;
+          chosen = pointer + 3'(offset);
+        end
+      end
+    end
+
+    assign grants = {7'b0000000, found} << chosen;
+    assign host_grants[port] = grants;
+
+    always_comb begin
+      selected = '0;
+      for (int slice = 0; slice < SLICES; slice++) begin
+        selected = selected | ({STORED_WIDTH{grants[slice]}} & buffer_response[slice]);
+      end
+    end
+
+    assign host_load[port] = !host_rsp_valid[port] || host_rsp_ready[port];
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        host_rsp_valid[port] <= 1'b0;
+        pointer <= 3'd0;
+      end else if (host_load[port]) begin
+        host_rsp_valid[port] <= found;
+        if (found) begin
+          pointer <= chosen + 3'd1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (host_load[port] && found) begin
+        response <= selected;
+      end
+    end
+
+    assign host_rsp_data[port] = {{(RESPONSE_WIDTH - STORED_WIDTH){1'b0}}, response};
+    assign delivered[port] = host_rsp_valid[port] && host_rsp_ready[port];
+  end
+
+  for (genvar slice = 0; slice < SLICES; slice++) begin : slice_pop
+    assign buffer_pop[slice] = (host_load[0] && host_grants[0][slice]) || (host_load[1] && host_grants[1][slice]) || (host_load[2] && host_grants[2][slice]) || (host_load[3] && host_grants[3][slice]);
+  end
+
+  assign active = (|buffer_valid) || (|host_rsp_valid);
+
+endmodule

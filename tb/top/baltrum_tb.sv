@@ -1,0 +1,2476 @@
+`timescale 1ns / 1ps
+
+module baltrum_tb;
+
+  import baltrum_model_pkg::*;
+  import baltrum_reference_pkg::*;
+
+  localparam int PORTS = 4;
+  localparam int SLICES = 8;
+  localparam int VAULTS = 4;
+  localparam int LINK_CREDITS = 8;
+  localparam int LATENCY_LIMIT = 10;
+  localparam int QUIET_CYCLES = 40;
+  localparam longint WATCHDOG_CYCLES = 40000;
+
+  // minimum reset lengths of the interface specification, Resets
+  localparam int CORE_RESET_CYCLES = 2;
+  localparam int AXI_RESET_CYCLES = 2;
+
+  localparam logic [11:0] ID = 12'h000;
+  localparam logic [11:0] CONTROL = 12'h004;
+  localparam logic [11:0] STATUS = 12'h008;
+  localparam logic [11:0] SCRATCH = 12'h00C;
+  localparam logic [11:0] REQUEST_COUNT = 12'h010;
+  localparam logic [11:0] RESPONSE_COUNT = 12'h014;
+  localparam logic [11:0] MERGE_COUNT = 12'h018;
+  localparam logic [31:0] ID_VALUE = 32'h4241_4C54;
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  typedef struct {
+    logic [127:0] request;
+    bit ranged;
+    logic [63:0] low;
+    logic [63:0] high;
+  } offer_t;
+
+  typedef struct {
+    int port;
+    logic [10:0] tag;
+    logic [39:0] address;
+    int opcode;
+    logic [63:0] operand;
+    expectation_t expectation;
+    longint accept_edge;
+    bit ranged;
+    logic [63:0] low;
+    logic [63:0] high;
+    longint dispatch;
+    bit linked;
+    logic [63:0] link_data;
+    bit link_error;
+  } pending_t;
+
+  // clocks
+  real period_ns;
+  logic clk;
+  logic axi_clk;
+  logic rst_n;
+  logic axi_rst_n;
+
+  initial begin
+    period_ns = 1.25;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk = 1'b0;
+    axi_clk = 1'b0;
+    forever begin
+      #(period_ns / 2.0);
+      clk = 1'b1;
+      axi_clk = ~axi_clk;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+    end
+  end
+
+  // ports
+  logic host_req_valid [PORTS];
+  logic host_req_ready [PORTS];
+  logic [127:0] host_req_data [PORTS];
+  logic host_rsp_valid [PORTS];
+  logic host_rsp_ready [PORTS];
+  logic [79:0] host_rsp_data [PORTS];
+  logic link_req_valid [SLICES];
+  logic [127:0] link_req_data [SLICES];
+  logic [3:0] link_req_credit [SLICES];
+  logic link_rsp_valid [SLICES];
+  logic [79:0] link_rsp_data [SLICES];
+  logic s_axi_awvalid;
+  logic s_axi_awready;
+  logic [11:0] s_axi_awaddr;
+  logic s_axi_wvalid;
+  logic s_axi_wready;
+  logic [31:0] s_axi_wdata;
+  logic [3:0] s_axi_wstrb;
+  logic s_axi_bvalid;
+  logic s_axi_bready;
+  logic [1:0] s_axi_bresp;
+  logic s_axi_arvalid;
+  logic s_axi_arready;
+  logic [11:0] s_axi_araddr;
+  logic s_axi_rvalid;
+  logic s_axi_rready;
+  logic [31:0] s_axi_rdata;
+  logic [1:0] s_axi_rresp;
+  logic scan_en;
+  logic [35:0] scan_in;
+  logic [35:0] scan_out;
+
+  assign scan_en = 1'b0;
+  assign scan_in = '0;
+
+  baltrum_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .axi_clk(axi_clk),
+    .axi_rst_n(axi_rst_n),
+    .host0_req_valid(host_req_valid[0]),
+    .host0_req_ready(host_req_ready[0]),
+    .host0_req_data(host_req_data[0]),
+    .host0_rsp_valid(host_rsp_valid[0]),
+    .host0_rsp_ready(host_rsp_ready[0]),
+    .host0_rsp_data(host_rsp_data[0]),
+    .host1_req_valid(host_req_valid[1]),
+    .host1_req_ready(host_req_ready[1]),
+    .host1_req_data(host_req_data[1]),
+    .host1_rsp_valid(host_rsp_valid[1]),
+    .host1_rsp_ready(host_rsp_ready[1]),
+    .host1_rsp_data(host_rsp_data[1]),
+    .host2_req_valid(host_req_valid[2]),
+    .host2_req_ready(host_req_ready[2]),
+    .host2_req_data(host_req_data[2]),
+    .host2_rsp_valid(host_rsp_valid[2]),
+    .host2_rsp_ready(host_rsp_ready[2]),
+    .host2_rsp_data(host_rsp_data[2]),
+    .host3_req_valid(host_req_valid[3]),
+    .host3_req_ready(host_req_ready[3]),
+    .host3_req_data(host_req_data[3]),
+    .host3_rsp_valid(host_rsp_valid[3]),
+    .host3_rsp_ready(host_rsp_ready[3]),
+    .host3_rsp_data(host_rsp_data[3]),
+    .link0_req_valid(link_req_valid[0]),
+    .link0_req_data(link_req_data[0]),
+    .link0_req_credit(link_req_credit[0]),
+    .link0_rsp_valid(link_rsp_valid[0]),
+    .link0_rsp_data(link_rsp_data[0]),
+    .link1_req_valid(link_req_valid[1]),
+    .link1_req_data(link_req_data[1]),
+    .link1_req_credit(link_req_credit[1]),
+    .link1_rsp_valid(link_rsp_valid[1]),
+    .link1_rsp_data(link_rsp_data[1]),
+    .link2_req_valid(link_req_valid[2]),
+    .link2_req_data(link_req_data[2]),
+    .link2_req_credit(link_req_credit[2]),
+    .link2_rsp_valid(link_rsp_valid[2]),
+    .link2_rsp_data(link_rsp_data[2]),
+    .link3_req_valid(link_req_valid[3]),
+    .link3_req_data(link_req_data[3]),
+    .link3_req_credit(link_req_credit[3]),
+    .link3_rsp_valid(link_rsp_valid[3]),
+    .link3_rsp_data(link_rsp_data[3]),
+    .link4_req_valid(link_req_valid[4]),
+    .link4_req_data(link_req_data[4]),
+    .link4_req_credit(link_req_credit[4]),
+    .link4_rsp_valid(link_rsp_valid[4]),
+    .link4_rsp_data(link_rsp_data[4]),
+    .link5_req_valid(link_req_valid[5]),
+    .link5_req_data(link_req_data[5]),
+    .link5_req_credit(link_req_credit[5]),
+    .link5_rsp_valid(link_rsp_valid[5]),
+    .link5_rsp_data(link_rsp_data[5]),
+    .link6_req_valid(link_req_valid[6]),
+    .link6_req_data(link_req_data[6]),
+    .link6_req_credit(link_req_credit[6]),
+    .link6_rsp_valid(link_rsp_valid[6]),
+    .link6_rsp_data(link_rsp_data[6]),
+    .link7_req_valid(link_req_valid[7]),
+    .link7_req_data(link_req_data[7]),
+    .link7_req_credit(link_req_credit[7]),
+    .link7_rsp_valid(link_rsp_valid[7]),
+    .link7_rsp_data(link_rsp_data[7]),
+    .s_axi_awvalid(s_axi_awvalid),
+    .s_axi_awready(s_axi_awready),
+    .s_axi_awaddr(s_axi_awaddr),
+    .s_axi_wvalid(s_axi_wvalid),
+    .s_axi_wready(s_axi_wready),
+    .s_axi_wdata(s_axi_wdata),
+    .s_axi_wstrb(s_axi_wstrb),
+    .s_axi_bvalid(s_axi_bvalid),
+    .s_axi_bready(s_axi_bready),
+    .s_axi_bresp(s_axi_bresp),
+    .s_axi_arvalid(s_axi_arvalid),
+    .s_axi_arready(s_axi_arready),
+    .s_axi_araddr(s_axi_araddr),
+    .s_axi_rvalid(s_axi_rvalid),
+    .s_axi_rready(s_axi_rready),
+    .s_axi_rdata(s_axi_rdata),
+    .s_axi_rresp(s_axi_rresp),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // cube link controllers, reset by rst_n like the real ones
+  for (genvar s = 0; s < SLICES; s++) begin : link
+    cube_link_model cube (
+      .clk(clk),
+      .rst_n(rst_n),
+      .link_req_valid(link_req_valid[s]),
+      .link_req_data(link_req_data[s]),
+      .link_req_credit(link_req_credit[s]),
+      .link_rsp_valid(link_rsp_valid[s]),
+      .link_rsp_data(link_rsp_data[s])
+    );
+  end
+
+  baltrum_reference model;
+
+  string test_name;
+  int failures;
+  longint edge_count;
+  longint axi_edge_count;
+  bit checking;
+
+  function automatic void fail(string message);
+    failures++;
+    if (failures <= 40) begin
+      $display("ERROR %0d ns %s edge %0d: %s", $time, test_name, edge_count, message);
+    end
+  endfunction
+
+  // host side state
+  offer_t offers [PORTS][$];
+  offer_t driven [PORTS];
+  bit driving [PORTS];
+  bit replace_offers;
+  logic [10:0] next_tag [PORTS];
+  int rsp_ready_percent [PORTS];
+  int offered [PORTS];
+  int accepted [PORTS];
+  longint accept_edges [PORTS][$];
+  pending_t pending [int];
+  int undispatched [word_address_t][$];
+  int host_requests_of [word_address_t];
+  int requests_accepted;
+  int posted_accepted;
+  int responses_delivered;
+  longint last_accept_edge;
+  bit lane_order_armed;
+  bit rsp_was_stalled [PORTS];
+  logic [79:0] rsp_stalled_data [PORTS];
+  int unchecked_answers;
+  int stalls_by_slice [SLICES];
+  longint last_dispatch [SLICES][PORTS];
+
+  // link side state
+  int credits [SLICES][VAULTS];
+  bit tag_busy [SLICES][128];
+  int tag_key [SLICES][128];
+  int link_outstanding [SLICES];
+  int link_requests;
+  int posted_link_requests;
+  int link_requests_of [word_address_t];
+  longint dispatch_count;
+  bit stalled [SLICES][VAULTS];
+  longint link_edges_of_watched [$];
+  word_address_t watched_word;
+  longint last_link_edge [SLICES];
+  longint last_link_activity;
+
+  // latency watch for isolated requests
+  longint watch_edge [SLICES];
+  int latency_max;
+  int latency_samples;
+
+  // core reset state
+  int core_reset_edges;
+  int reset_age;
+  int core_reset_cycles;
+  bit taken_since_reset;
+  bit core_ready_seen;
+  bit verbose;
+  int axi_reset_edges;
+  longint core_release_edge;
+
+  function automatic int key_of(int port, logic [10:0] tag);
+    return port * 2048 + int'(tag);
+  endfunction
+
+  function automatic bit all_links_quiet();
+    for (int s = 0; s < SLICES; s++) begin
+      if (link_outstanding[s] != 0) begin
+        return 0;
+      end
+      for (int v = 0; v < VAULTS; v++) begin
+        if (stalled[s][v] || credits[s][v] != LINK_CREDITS) begin
+          return 0;
+        end
+      end
+    end
+    return 1;
+  endfunction
+
+  function automatic void cancel_watches();
+    for (int s = 0; s < SLICES; s++) begin
+      watch_edge[s] = -1;
+    end
+  endfunction
+
+  // host request handshakes
+  function automatic void take_request(int port);
+    offer_t offer;
+    pending_t record;
+    expectation_t expectation;
+    word_address_t word_address;
+    int key;
+    int slice;
+    bit quiet;
+
+    offer = driven[port];
+    taken_since_reset = 1;
+    word_address = offer.request[103:67];
+    if (verbose) begin
+      $display("%0d take port %0d slice %0d opcode %0d word %h tag %0d", edge_count, port, slice_of(offer.request[103:64]), offer.request[107:104], offer.request[103:67], offer.request[118:108]);
+    end
+    slice = slice_of(offer.request[103:64]);
+    quiet = (edge_count - last_accept_edge > QUIET_CYCLES) && all_links_quiet() && pending.num() == 0;
+
+    expectation = model.accept(port, edge_count, offer.request);
+    accepted[port]++;
+    accept_edges[port].push_back(edge_count);
+    requests_accepted++;
+    if (!expectation.answered) begin
+      posted_accepted++;
+    end
+    host_requests_of[word_address] = host_requests_of.exists(word_address) ? host_requests_of[word_address] + 1 : 1;
+
+    if (expectation.answered) begin
+      key = key_of(port, offer.request[118:108]);
+      if (pending.exists(key)) begin
+        fail($sformatf("bench reused tag %0d on port %0d", offer.request[118:108], port));
+      end
+      record.port = port;
+      record.tag = offer.request[118:108];
+      record.address = offer.request[103:64];
+      record.opcode = int'(offer.request[107:104]);
+      record.operand = offer.request[63:0];
+      record.expectation = expectation;
+      record.accept_edge = edge_count;
+      record.ranged = offer.ranged;
+      record.low = offer.low;
+      record.high = offer.high;
+      record.dispatch = -1;
+      record.linked = 0;
+      record.link_data = '0;
+      record.link_error = 0;
+      pending[key] = record;
+      undispatched[word_address].push_back(key);
+    end
+
+    // a request on a quiet system must reach its link within the limit
+    if (edge_count == last_accept_edge) begin
+      cancel_watches();
+    end else if (quiet) begin
+      cancel_watches();
+      watch_edge[slice] = edge_count;
+    end else begin
+      cancel_watches();
+    end
+    last_accept_edge = edge_count;
+  endfunction
+
+  function automatic void take_response(int port);
+    logic [79:0] data;
+    int key;
+    pending_t record;
+    int slice;
+
+    data = host_rsp_data[port];
+    key = key_of(port, data[74:64]);
+    if (!pending.exists(key)) begin
+      fail($sformatf("port %0d response with tag %0d that is not outstanding (data %h)", port, data[74:64], data[63:0]));
+      return;
+    end
+    record = pending[key];
+    pending.delete(key);
+    responses_delivered++;
+    slice = slice_of(record.address);
+
+    if (data[79:77] != 3'b000) begin
+      fail($sformatf("port %0d tag %0d response bits [79:77] are %b", port, record.tag, data[79:77]));
+    end
+    if (data[76] != record.expectation.bad_opcode) begin
+      fail($sformatf("port %0d tag %0d opcode %0d bad_opcode %b, expected %b", port, record.tag, record.opcode, data[76], record.expectation.bad_opcode));
+    end
+    if (!record.linked) begin
+      fail($sformatf("port %0d tag %0d answered before its cube response", port, record.tag));
+    end else begin
+      if (data[75] != record.link_error) begin
+        fail($sformatf("port %0d tag %0d error bit %b, cube gave %b", port, record.tag, data[75], record.link_error));
+      end
+      if (data[63:0] !== record.link_data) begin
+        fail($sformatf("port %0d tag %0d data %h differs from the cube response %h", port, record.tag, data[63:0], record.link_data));
+      end
+    end
+    if (record.expectation.determined) begin
+      if (data[63:0] !== record.expectation.data) begin
+        fail($sformatf("port %0d tag %0d opcode %0d word %h accepted at edge %0d: data %h, expected %h", port, record.tag, record.opcode, record.address[39:3], record.accept_edge, data[63:0], record.expectation.data));
+      end
+    end else if (record.ranged) begin
+      if (data[63:0] < record.low || data[63:0] > record.high) begin
+        fail($sformatf("port %0d tag %0d data %h outside the permitted %h to %h", port, record.tag, data[63:0], record.low, record.high));
+      end
+    end else begin
+      unchecked_answers++;
+    end
+
+    // responses of one slice leave in dispatch order
+    if (record.dispatch >= 0) begin
+      if (record.dispatch <= last_dispatch[slice][port]) begin
+        fail($sformatf("port %0d tag %0d from slice %0d left out of dispatch order", port, record.tag, slice));
+      end
+      last_dispatch[slice][port] = record.dispatch;
+    end
+  endfunction
+
+  // cube link monitor
+  function automatic void match_dispatch(int slice, logic [127:0] request, int tag);
+    word_address_t word_address;
+    int opcode;
+    int key;
+    bit found;
+
+    word_address = request[103:67];
+    opcode = int'(request[107:104]);
+    found = 0;
+    if (undispatched.exists(word_address)) begin
+      foreach (undispatched[word_address][i]) begin
+        pending_t record;
+        int host_opcode;
+        key = undispatched[word_address][i];
+        record = pending[key];
+        host_opcode = (record.opcode > CAS32) ? READ : record.opcode;
+        if (host_opcode != opcode) begin
+          continue;
+        end
+        if (opcode == CAS32 && record.address[2] != request[66]) begin
+          continue;
+        end
+        if (opcode != READ && record.operand != request[63:0]) begin
+          fail($sformatf("link %0d opcode %0d operand %h, host sent %h", slice, opcode, request[63:0], record.operand));
+        end
+        dispatch_count++;
+        pending[key].dispatch = dispatch_count;
+        tag_key[slice][tag] = key;
+        undispatched[word_address].delete(i);
+        found = 1;
+        break;
+      end
+    end
+    if (!found) begin
+      fail($sformatf("link %0d opcode %0d for word %h matches no accepted request (edge %0d after the last core reset)", slice, opcode, word_address, reset_age));
+    end
+  endfunction
+
+  function automatic void watch_link(int slice);
+    logic [127:0] request;
+    word_address_t word_address;
+    int opcode;
+    int vault;
+    int tag;
+
+    request = link_req_data[slice];
+    word_address = request[103:67];
+    opcode = int'(request[107:104]);
+    vault = int'(request[116:115]);
+    tag = int'(request[114:108]);
+    link_requests++;
+    last_link_edge[slice] = edge_count;
+    last_link_activity = edge_count;
+    if (verbose) begin
+      $display("%0d link %0d opcode %0d word %h operand %h tag %0d", edge_count, slice, opcode, word_address, request[63:0], tag);
+    end
+    if (!taken_since_reset && reset_age > 3) begin
+      fail($sformatf("link %0d request at edge %0d after the core reset was asserted, before any new request", slice, reset_age));
+    end
+
+    if (request[65:64] != 2'b00 || request[127:117] != '0) begin
+      fail($sformatf("link %0d request with reserved bits set: %h", slice, request));
+    end
+    if (opcode > CAS32) begin
+      fail($sformatf("link %0d opcode %0d", slice, opcode));
+    end
+    if (opcode != CAS32 && request[66]) begin
+      fail($sformatf("link %0d opcode %0d with address bit 2 set", slice, opcode));
+    end
+    if (slice_of(request[103:64]) != slice) begin
+      fail($sformatf("word %h sent on link %0d, it belongs to slice %0d", word_address, slice, slice_of(request[103:64])));
+    end
+    if (vault_of(request[103:64]) != vault) begin
+      fail($sformatf("word %h sent to vault %0d, it belongs to vault %0d", word_address, vault, vault_of(request[103:64])));
+    end
+    if (credits[slice][vault] <= 0) begin
+      fail($sformatf("link %0d vault %0d request without a credit", slice, vault));
+    end
+    credits[slice][vault]--;
+    if (tag_busy[slice][tag]) begin
+      fail($sformatf("link %0d cube tag %0d reused while outstanding", slice, tag));
+    end
+    tag_busy[slice][tag] = 1;
+    tag_key[slice][tag] = -1;
+    link_outstanding[slice]++;
+
+    link_requests_of[word_address] = link_requests_of.exists(word_address) ? link_requests_of[word_address] + 1 : 1;
+    if (!host_requests_of.exists(word_address) || link_requests_of[word_address] > host_requests_of[word_address]) begin
+      fail($sformatf("link %0d sent more requests for word %h than the hosts did", slice, word_address));
+    end
+    if (word_address == watched_word) begin
+      link_edges_of_watched.push_back(edge_count);
+    end
+    if (posted(opcode)) begin
+      posted_link_requests++;
+    end else begin
+      match_dispatch(slice, request, tag);
+    end
+
+    if (watch_edge[slice] >= 0) begin
+      int latency = int'(edge_count - watch_edge[slice]);
+      latency_samples++;
+      if (latency > latency_max) begin
+        latency_max = latency;
+      end
+      watch_edge[slice] = -1;
+    end
+  endfunction
+
+  function automatic void watch_link_response(int slice);
+    logic [79:0] response;
+    int tag;
+    int key;
+
+    response = link_rsp_data[slice];
+    tag = int'(response[70:64]);
+    if (!tag_busy[slice][tag]) begin
+      fail($sformatf("link %0d response for cube tag %0d that is not outstanding", slice, tag));
+      return;
+    end
+    tag_busy[slice][tag] = 0;
+    link_outstanding[slice]--;
+    last_link_activity = edge_count;
+    key = tag_key[slice][tag];
+    if (key >= 0 && pending.exists(key)) begin
+      pending[key].linked = 1;
+      pending[key].link_data = response[63:0];
+      pending[key].link_error = response[71];
+    end
+  endfunction
+
+  function automatic void clear_link_state();
+    for (int s = 0; s < SLICES; s++) begin
+      link_outstanding[s] = 0;
+      watch_edge[s] = -1;
+      for (int v = 0; v < VAULTS; v++) begin
+        credits[s][v] = LINK_CREDITS;
+      end
+      for (int t = 0; t < 128; t++) begin
+        tag_busy[s][t] = 0;
+        tag_key[s][t] = -1;
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        last_dispatch[s][p] = 0;
+      end
+    end
+  endfunction
+
+  // core clock monitor and host driver
+  always @(negedge rst_n) begin
+    reset_age = 0;
+    taken_since_reset = 0;
+    core_ready_seen = 0;
+  end
+
+  always @(posedge clk) begin
+    edge_count++;
+    reset_age++;
+
+    if (!rst_n) begin
+      core_reset_edges++;
+      if (core_reset_edges >= 2) begin
+        checking = 1;
+      end
+    end
+
+    if (checking && !rst_n) begin
+      // In reset nothing may be taken, answered or sent. Edge n is the n-th rising
+      // edge after rst_n fell, and an output low from edge n is sampled low from edge n+1.
+      for (int p = 0; p < PORTS; p++) begin
+        if (host_req_ready[p] !== 1'b0) begin
+          fail($sformatf("host%0d_req_ready is %b in core reset (edge %0d of the reset)", p, host_req_ready[p], core_reset_edges));
+        end
+        if (core_reset_edges >= 3 && host_rsp_valid[p] !== 1'b0) begin
+          fail($sformatf("host%0d_rsp_valid is %b at edge %0d of the core reset", p, host_rsp_valid[p], core_reset_edges));
+        end
+        if (host_req_valid[p] && host_req_ready[p] === 1'b1) begin
+          void'(model.accept(p, edge_count, driven[p].request));
+          driving[p] = 0;
+        end
+        rsp_was_stalled[p] = 0;
+      end
+      for (int s = 0; s < SLICES; s++) begin
+        if (core_reset_edges >= 4 && link_req_valid[s] !== 1'b0) begin
+          fail($sformatf("link%0d_req_valid is %b at edge %0d of the core reset", s, link_req_valid[s], core_reset_edges));
+        end
+      end
+      pending.delete();
+      undispatched.delete();
+      clear_link_state();
+      last_accept_edge = -1000;
+      core_release_edge = edge_count;
+    end else if (checking) begin
+      core_reset_edges = 0;
+      if (host_req_ready[0] === 1'b1) begin
+        core_ready_seen = 1;
+      end
+
+      // lane order holds for the armed cycle only
+      if (lane_order_armed) begin
+        model.declare_lane_ordered(edge_count);
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        if (host_req_valid[p] && host_req_ready[p] === 1'b1) begin
+          take_request(p);
+          driving[p] = 0;
+        end else if (host_req_ready[p] !== 1'b0 && host_req_ready[p] !== 1'b1) begin
+          fail($sformatf("host%0d_req_ready is unknown", p));
+        end else if (host_req_valid[p]) begin
+          stalls_by_slice[slice_of(driven[p].request[103:64])]++;
+          if (verbose) begin
+            $display("%0d stall port %0d slice %0d", edge_count, p, slice_of(driven[p].request[103:64]));
+          end
+        end
+      end
+
+      for (int p = 0; p < PORTS; p++) begin
+        if (host_rsp_valid[p] !== 1'b0 && host_rsp_valid[p] !== 1'b1) begin
+          fail($sformatf("host%0d_rsp_valid is unknown", p));
+        end
+        if (rsp_was_stalled[p] && (host_rsp_valid[p] !== 1'b1 || host_rsp_data[p] !== rsp_stalled_data[p])) begin
+          fail($sformatf("host%0d response changed or was withdrawn while ready was low", p));
+        end
+        rsp_was_stalled[p] = (host_rsp_valid[p] === 1'b1) && !host_rsp_ready[p];
+        rsp_stalled_data[p] = host_rsp_data[p];
+        if (host_rsp_valid[p] === 1'b1 && host_rsp_ready[p]) begin
+          take_response(p);
+        end
+      end
+
+      for (int s = 0; s < SLICES; s++) begin
+        if (link_req_valid[s] === 1'b1) begin
+          watch_link(s);
+        end else if (link_req_valid[s] !== 1'b0) begin
+          fail($sformatf("link%0d_req_valid is unknown", s));
+        end
+        for (int v = 0; v < VAULTS; v++) begin
+          if (link_req_credit[s][v] === 1'b1) begin
+            credits[s][v]++;
+            if (credits[s][v] > LINK_CREDITS) begin
+              fail($sformatf("link %0d vault %0d returned more credits than it holds", s, v));
+            end
+          end
+        end
+        if (link_rsp_valid[s] === 1'b1) begin
+          watch_link_response(s);
+        end
+        if (watch_edge[s] >= 0 && edge_count - watch_edge[s] >= LATENCY_LIMIT) begin
+          fail($sformatf("isolated request to slice %0d taken at edge %0d is not on the link by edge %0d", s, watch_edge[s], edge_count));
+          watch_edge[s] = -1;
+        end
+      end
+    end
+
+    // next offers
+    for (int p = 0; p < PORTS; p++) begin
+      if (replace_offers) begin
+        driving[p] = 0;
+      end
+      if (!driving[p] && offers[p].size() > 0) begin
+        driven[p] = offers[p].pop_front();
+        while (pending.exists(key_of(p, next_tag[p]))) begin
+          next_tag[p]++;
+        end
+        driven[p].request[118:108] = next_tag[p];
+        next_tag[p]++;
+        driving[p] = 1;
+      end
+      host_req_valid[p] <= driving[p];
+      host_req_data[p] <= driving[p] ? driven[p].request : {$urandom, $urandom, $urandom, $urandom};
+      host_rsp_ready[p] <= ($urandom_range(99) < rsp_ready_percent[p]);
+    end
+    replace_offers = 0;
+  end
+
+  // AXI4-Lite master, one transfer at a time
+  bit axi_go;
+  bit axi_busy;
+  bit axi_write_kind;
+  bit axi_aw_done;
+  bit axi_w_done;
+  bit axi_ar_done;
+  logic [11:0] axi_address;
+  logic [31:0] axi_data;
+  logic [3:0] axi_strobe;
+  bit request_write_kind;
+  logic [11:0] request_address;
+  logic [31:0] request_data;
+  logic [3:0] request_strobe;
+  int data_delay;
+  int data_wait;
+  logic [1:0] axi_response;
+  logic [31:0] axi_read_data;
+  int axi_ready_percent;
+  int axi_request_serial;
+  int axi_active_serial;
+  int axi_done_serial;
+
+  always @(posedge axi_clk) begin
+    axi_edge_count++;
+    if (!axi_rst_n) begin
+      axi_reset_edges++;
+      if (checking) begin
+        if (s_axi_awready === 1'b1 || s_axi_wready === 1'b1 || s_axi_arready === 1'b1) begin
+          fail($sformatf("AXI ready high at edge %0d of the AXI reset", axi_reset_edges));
+        end
+        if (s_axi_bvalid === 1'b1 || s_axi_rvalid === 1'b1) begin
+          fail($sformatf("AXI response valid at edge %0d of the AXI reset", axi_reset_edges));
+        end
+      end
+      axi_busy = 0;
+      s_axi_awvalid <= 1'b0;
+      s_axi_wvalid <= 1'b0;
+      s_axi_arvalid <= 1'b0;
+      s_axi_bready <= 1'b0;
+      s_axi_rready <= 1'b0;
+    end else begin
+      axi_reset_edges = 0;
+      if (checking && !rst_n && core_reset_edges >= 1) begin
+        if (s_axi_awready === 1'b1 || s_axi_arready === 1'b1) begin
+          fail("AXI ready high in core reset");
+        end
+      end
+
+      // responses
+      if (s_axi_bvalid === 1'b1 && s_axi_bready) begin
+        if (axi_busy && axi_write_kind && axi_aw_done && axi_w_done) begin
+          axi_response = s_axi_bresp;
+          axi_busy = 0;
+          axi_done_serial = axi_active_serial;
+        end else if (checking) begin
+          fail("write response with no write outstanding");
+        end
+      end
+      if (s_axi_rvalid === 1'b1 && s_axi_rready) begin
+        if (axi_busy && !axi_write_kind && axi_ar_done) begin
+          axi_response = s_axi_rresp;
+          axi_read_data = s_axi_rdata;
+          axi_busy = 0;
+          axi_done_serial = axi_active_serial;
+        end else if (checking) begin
+          fail("read response with no read outstanding");
+        end
+      end
+
+      if (checking && s_axi_awready === 1'b1 && !s_axi_wvalid) begin
+        fail("AWREADY high without WVALID");
+      end
+
+      // no transfer before the core is out of reset
+      if (checking && ((s_axi_awvalid && s_axi_awready === 1'b1) || (s_axi_arvalid && s_axi_arready === 1'b1))) begin
+        if (!rst_n || (!core_ready_seen && host_req_ready[0] !== 1'b1)) begin
+          fail("AXI transfer accepted before the core reset was done");
+        end
+      end
+
+      // address and data handshakes
+      if (s_axi_awvalid && s_axi_awready === 1'b1) begin
+        axi_aw_done = 1;
+      end
+      if (s_axi_wvalid && s_axi_wready === 1'b1) begin
+        axi_w_done = 1;
+      end
+      if (s_axi_arvalid && s_axi_arready === 1'b1) begin
+        axi_ar_done = 1;
+      end
+
+      if (!axi_busy && axi_go) begin
+        axi_go = 0;
+        axi_busy = 1;
+        axi_active_serial = axi_request_serial;
+        axi_write_kind = request_write_kind;
+        axi_address = request_address;
+        axi_data = request_data;
+        axi_strobe = request_strobe;
+        axi_aw_done = 0;
+        axi_w_done = 0;
+        axi_ar_done = 0;
+        data_wait = data_delay;
+      end else if (data_wait > 0) begin
+        data_wait--;
+      end
+      s_axi_awvalid <= axi_busy && axi_write_kind && !axi_aw_done;
+      s_axi_wvalid <= axi_busy && axi_write_kind && !axi_w_done && data_wait == 0;
+      s_axi_arvalid <= axi_busy && !axi_write_kind && !axi_ar_done;
+      s_axi_awaddr <= axi_address;
+      s_axi_araddr <= axi_address;
+      s_axi_wdata <= axi_data;
+      s_axi_wstrb <= axi_strobe;
+      s_axi_bready <= ($urandom_range(99) < axi_ready_percent);
+      s_axi_rready <= ($urandom_range(99) < axi_ready_percent);
+    end
+  end
+
+  task automatic axi_start(bit write, logic [11:0] address, logic [31:0] data, logic [3:0] strobe);
+    @(negedge axi_clk);
+    request_write_kind = write;
+    request_address = address;
+    request_data = data;
+    request_strobe = strobe;
+    axi_request_serial++;
+    axi_go = 1;
+  endtask
+
+  function automatic bit axi_finished();
+    return axi_done_serial == axi_request_serial;
+  endfunction
+
+  task automatic axi_finish(output logic [1:0] response, output logic [31:0] data);
+    int waited;
+    waited = 0;
+    while (axi_done_serial != axi_request_serial) begin
+      @(negedge axi_clk);
+      waited++;
+      if (waited > 1000) begin
+        fail($sformatf("AXI transfer to %h not answered", request_address));
+        axi_go = 0;
+        axi_done_serial = axi_request_serial;
+        break;
+      end
+    end
+    response = axi_response;
+    data = axi_read_data;
+  endtask
+
+  task automatic axi_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe, output logic [1:0] response);
+    logic [31:0] ignored;
+    axi_start(1, address, data, strobe);
+    axi_finish(response, ignored);
+  endtask
+
+  task automatic axi_read(logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
+    axi_start(0, address, '0, '0);
+    axi_finish(response, data);
+  endtask
+
+  task automatic expect_read(logic [11:0] address, logic [31:0] expected, logic [1:0] expected_response = OKAY);
+    logic [31:0] data;
+    logic [1:0] response;
+    axi_read(address, data, response);
+    if (response != expected_response || data !== expected) begin
+      fail($sformatf("AXI read of %h gave %h response %0d, expected %h response %0d", address, data, response, expected, expected_response));
+    end
+  endtask
+
+  task automatic expect_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe, logic [1:0] expected_response);
+    logic [1:0] response;
+    axi_write(address, data, strobe, response);
+    if (response != expected_response) begin
+      fail($sformatf("AXI write of %h to %h gave response %0d, expected %0d", data, address, response, expected_response));
+    end
+  endtask
+
+  function automatic logic [31:0] read_field(logic [31:0] data);
+    return data;
+  endfunction
+
+  task automatic read_register(logic [11:0] address, output logic [31:0] data);
+    logic [1:0] response;
+    axi_read(address, data, response);
+    if (response != OKAY) begin
+      fail($sformatf("AXI read of %h gave response %0d", address, response));
+    end
+  endtask
+
+  // cube link model knobs
+`define LINK_KNOB(index, statement) index: begin link[index].cube.statement; end
+`define FOR_EVERY_LINK(statement) \
+    case (slice) \
+      `LINK_KNOB(0, statement) \
+      `LINK_KNOB(1, statement) \
+      `LINK_KNOB(2, statement) \
+      `LINK_KNOB(3, statement) \
+      `LINK_KNOB(4, statement) \
+      `LINK_KNOB(5, statement) \
+      `LINK_KNOB(6, statement) \
+      `LINK_KNOB(7, statement) \
+      default: ; \
+    endcase
+
+  task automatic set_latency(int slice, int minimum, int maximum);
+    `FOR_EVERY_LINK(min_latency = minimum)
+    `FOR_EVERY_LINK(max_latency = maximum)
+  endtask
+
+  task automatic set_all_latencies(int minimum, int maximum);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      set_latency(slice, minimum, maximum);
+    end
+  endtask
+
+  task automatic set_stall(int slice, int vault, bit stall);
+    stalled[slice][vault] = stall;
+    `FOR_EVERY_LINK(vault_stall[vault] = stall)
+  endtask
+
+  task automatic inject_error(int slice);
+    `FOR_EVERY_LINK(error_next = 1'b1)
+  endtask
+
+  // cube memories against the model
+  int words_checked;
+
+`define CHECK_CUBE(index) \
+    foreach (link[index].cube.memory[word_address]) begin \
+      words_checked++; \
+      if (slice_of({word_address, 3'b000}) != index) begin \
+        fail($sformatf("cube of link %0d holds word %h of slice %0d", index, word_address, slice_of({word_address, 3'b000}))); \
+      end else if (model.known(word_address) && link[index].cube.memory[word_address] !== model.word(word_address)) begin \
+        fail($sformatf("word %h at the cube is %h, expected %h", word_address, link[index].cube.memory[word_address], model.word(word_address))); \
+      end \
+    end
+
+`define CUBE_WORD(index) \
+    index: value = link[index].cube.memory.exists(word_address) ? link[index].cube.memory[word_address] : initial_word(word_address);
+
+  function automatic logic [63:0] cube_word(word_address_t word_address);
+    logic [63:0] value;
+    case (slice_of({word_address, 3'b000}))
+      `CUBE_WORD(0)
+      `CUBE_WORD(1)
+      `CUBE_WORD(2)
+      `CUBE_WORD(3)
+      `CUBE_WORD(4)
+      `CUBE_WORD(5)
+      `CUBE_WORD(6)
+      `CUBE_WORD(7)
+      default: value = 'x;
+    endcase
+    return value;
+  endfunction
+
+  task automatic check_memory();
+    int unknown;
+    words_checked = 0;
+    unknown = 0;
+    `CHECK_CUBE(0)
+    `CHECK_CUBE(1)
+    `CHECK_CUBE(2)
+    `CHECK_CUBE(3)
+    `CHECK_CUBE(4)
+    `CHECK_CUBE(5)
+    `CHECK_CUBE(6)
+    `CHECK_CUBE(7)
+    foreach (model.memory[word_address]) begin
+      if (!model.known(word_address)) begin
+        unknown++;
+      end else if (cube_word(word_address) !== model.memory[word_address]) begin
+        fail($sformatf("word %h at the cube is %h, the model holds %h", word_address, cube_word(word_address), model.memory[word_address]));
+      end
+    end
+    if (unknown != 0) begin
+      fail($sformatf("%0d words ended with an order-free value", unknown));
+    end
+    $display("memory: %0d cube words and %0d model words compared", words_checked, model.memory.num());
+  endtask
+
+  // stimulus helpers, all on the falling edge
+  task automatic cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  function automatic logic [127:0] make_request(logic [39:0] address, int opcode, logic [63:0] operand);
+    logic [127:0] request;
+    request = '0;
+    request[63:0] = operand;
+    request[103:64] = address;
+    request[107:104] = opcode[3:0];
+    request[127:119] = 9'($urandom);
+    return request;
+  endfunction
+
+  function automatic void send(int port, logic [39:0] address, int opcode, logic [63:0] operand);
+    offer_t offer;
+    offer.request = make_request(address, opcode, operand);
+    offer.ranged = 0;
+    offer.low = '0;
+    offer.high = '0;
+    offers[port].push_back(offer);
+    offered[port]++;
+  endfunction
+
+  function automatic void send_ranged(int port, logic [39:0] address, logic [63:0] low, logic [63:0] high);
+    offer_t offer;
+    offer.request = make_request(address, READ, '0);
+    offer.ranged = 1;
+    offer.low = low;
+    offer.high = high;
+    offers[port].push_back(offer);
+    offered[port]++;
+  endfunction
+
+  task automatic wait_taken(int port, int limit = 2000);
+    int waited;
+    waited = 0;
+    while (accepted[port] < offered[port] && waited < limit) begin
+      cycles(1);
+      waited++;
+    end
+    if (accepted[port] < offered[port]) begin
+      fail($sformatf("port %0d: %0d requests not taken", port, offered[port] - accepted[port]));
+    end
+  endtask
+
+  // words of a given slice, vault and set; bits [17:13] steer the hash
+  int fresh_count;
+
+  function automatic logic [39:0] place(int slice, int vault, int set, int owner);
+    logic [39:0] address;
+    logic [4:0] target;
+    address = '0;
+    address[8:3] = (set < 0) ? 6'($urandom) : 6'(set);
+    address[12:9] = 4'(fresh_count);
+    address[37:18] = 20'(fresh_count >> 4);
+    address[39:38] = 2'(owner);
+    fresh_count++;
+    target = {3'(slice), (vault < 0) ? 2'($urandom) : 2'(vault)};
+    address[17:13] = destination(address) ^ target;
+    return address;
+  endfunction
+
+  function automatic logic [39:0] random_address(int owner);
+    logic [39:0] address;
+    address = {$urandom, $urandom};
+    address[39:38] = 2'(owner);
+    return address;
+  endfunction
+
+  function automatic logic [63:0] pick_operand(int opcode, logic [39:0] address);
+    logic [63:0] operand;
+    logic [63:0] current;
+    operand = {$urandom, $urandom};
+    case (opcode)
+      AND: operand = ~(64'h1 << $urandom_range(63)) & ~(64'h1 << $urandom_range(63));
+      OR: operand = 64'h1 << $urandom_range(63);
+      ADD: operand = (operand >> $urandom_range(40));
+      CAS32: begin
+        if ($urandom_range(1) == 1) begin
+          current = model.word(address[39:3]);
+          operand[31:0] = address[2] ? current[63:32] : current[31:0];
+        end
+      end
+      default: ;
+    endcase
+    return operand;
+  endfunction
+
+  function automatic int mixed_opcode();
+    int roll;
+    roll = $urandom_range(99);
+    if (roll < 22) return READ;
+    if (roll < 32) return SWAP;
+    if (roll < 42) return CAS32;
+    if (roll < 46) return 9 + $urandom_range(6);
+    return ADD + $urandom_range(5);
+  endfunction
+
+  function automatic void send_mixed(int port, logic [39:0] address);
+    int opcode;
+    opcode = mixed_opcode();
+    address[2:0] = 3'($urandom);
+    send(port, address, opcode, pick_operand(opcode, address));
+  endfunction
+
+  function automatic bit host_idle();
+    for (int p = 0; p < PORTS; p++) begin
+      if (offers[p].size() != 0 || driving[p]) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  function automatic int links_outstanding();
+    int total;
+    total = 0;
+    for (int s = 0; s < SLICES; s++) begin
+      total += link_outstanding[s];
+    end
+    return total;
+  endfunction
+
+  // wait until every request has completed; settle the model unless told not to
+  task automatic drain(bit settle = 1, int limit = 6000);
+    int waited;
+    int saved [PORTS];
+    for (int p = 0; p < PORTS; p++) begin
+      saved[p] = rsp_ready_percent[p];
+      rsp_ready_percent[p] = 100;
+    end
+    waited = 0;
+    while (waited < limit) begin
+      if (host_idle() && pending.num() == 0 && links_outstanding() == 0 && edge_count - last_accept_edge > QUIET_CYCLES && edge_count - last_link_activity > QUIET_CYCLES) begin
+        break;
+      end
+      cycles(1);
+      waited++;
+    end
+    if (waited >= limit) begin
+      fail($sformatf("traffic did not drain: %0d responses and %0d cube requests outstanding", pending.num(), links_outstanding()));
+      foreach (pending[key]) begin
+        $display("  outstanding port %0d tag %0d opcode %0d word %h taken at edge %0d dispatched %0d answered by cube %0d", pending[key].port, pending[key].tag, pending[key].opcode, pending[key].address[39:3], pending[key].accept_edge, pending[key].dispatch, pending[key].linked);
+        break;
+      end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      rsp_ready_percent[p] = saved[p];
+    end
+    if (settle) begin
+      model.settle();
+      undispatched.delete();
+    end
+  endtask
+
+  // event counters against the bench's counts
+  task automatic check_counters();
+    logic [31:0] value;
+    cycles(4);
+    read_register(REQUEST_COUNT, value);
+    if (value != 32'(requests_accepted)) begin
+      fail($sformatf("REQUEST_COUNT %0d, bench counted %0d", value, requests_accepted));
+    end
+    read_register(RESPONSE_COUNT, value);
+    if (value != 32'(responses_delivered)) begin
+      fail($sformatf("RESPONSE_COUNT %0d, bench counted %0d", value, responses_delivered));
+    end
+    read_register(MERGE_COUNT, value);
+    if (value != 32'(posted_accepted - posted_link_requests)) begin
+      fail($sformatf("MERGE_COUNT %0d, bench counted %0d posted requests and %0d posted cube requests", value, posted_accepted, posted_link_requests));
+    end
+  endtask
+
+  task automatic wait_credits_gone(int slice, int vault);
+    int waited;
+    waited = 0;
+    while (credits[slice][vault] != 0 && waited < 200) begin
+      cycles(1);
+      waited++;
+    end
+    if (credits[slice][vault] != 0) begin
+      fail($sformatf("link %0d vault %0d still holds %0d credits", slice, vault, credits[slice][vault]));
+    end
+  endtask
+
+  // hold a vault without credits so that its entries stay undispatched
+  task automatic hold_vault(int port, int slice, int vault);
+    set_stall(slice, vault, 1);
+    for (int i = 0; i < LINK_CREDITS; i++) begin
+      send(port, place(slice, vault, -1, port), READ, '0);
+    end
+    wait_taken(port);
+    wait_credits_gone(slice, vault);
+  endtask
+
+  // background traffic
+  typedef enum int {
+    QUIET,
+    WORKLOAD,
+    RANDOM,
+    HOTSPOT
+  } traffic_t;
+
+  traffic_t traffic;
+  int traffic_percent;
+  int hot_slice;
+  logic [39:0] owned_pool [PORTS][SLICES][$];
+  logic [39:0] shared_pool [SLICES][$];
+  int shared_opcode [word_address_t];
+  logic [39:0] recent [PORTS][$];
+
+  task automatic build_pools(int owned_words, int shared_words);
+    for (int s = 0; s < SLICES; s++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        owned_pool[p][s].delete();
+        for (int i = 0; i < owned_words; i++) begin
+          owned_pool[p][s].push_back(place(s, -1, -1, p));
+        end
+      end
+      shared_pool[s].delete();
+      for (int i = 0; i < shared_words; i++) begin
+        logic [39:0] address;
+        address = place(s, -1, -1, 0);
+        shared_pool[s].push_back(address);
+        shared_opcode[address[39:3]] = ADD + (i % 6);
+      end
+    end
+  endtask
+
+  // One cycle of the sustained workload: at most two of the four requests go to
+  // one slice, and a slice never runs more than two requests ahead of its issue
+  // rate of one a cycle, which is what its two spare ingress credits absorb.
+  int backlog [SLICES];
+
+  function automatic void workload_cycle();
+    int load [SLICES];
+    int slice;
+    logic [39:0] address;
+    for (int s = 0; s < SLICES; s++) begin
+      load[s] = 0;
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      do begin
+        slice = $urandom_range(SLICES - 1);
+      end while (load[slice] >= 2 || backlog[slice] + load[slice] > 2);
+      load[slice]++;
+      if ($urandom_range(99) < 35) begin
+        int opcode;
+        address = shared_pool[slice][$urandom_range(shared_pool[slice].size() - 1)];
+        opcode = shared_opcode[address[39:3]];
+        address[2:0] = 3'($urandom);
+        send(p, address, opcode, pick_operand(opcode, address));
+      end else begin
+        send_mixed(p, owned_pool[p][slice][$urandom_range(owned_pool[p][slice].size() - 1)]);
+      end
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      backlog[s] = (backlog[s] + load[s] > 1) ? backlog[s] + load[s] - 1 : 0;
+    end
+  endfunction
+
+  function automatic void random_request(int port);
+    logic [39:0] address;
+    if (recent[port].size() > 0 && $urandom_range(99) < 20) begin
+      address = recent[port][$urandom_range(recent[port].size() - 1)];
+    end else begin
+      address = random_address(port);
+      recent[port].push_back(address);
+      if (recent[port].size() > 32) begin
+        void'(recent[port].pop_front());
+      end
+    end
+    send_mixed(port, address);
+  endfunction
+
+  function automatic void hotspot_request(int port);
+    if ($urandom_range(99) < 50) begin
+      send_mixed(port, owned_pool[port][hot_slice][$urandom_range(owned_pool[port][hot_slice].size() - 1)]);
+    end else begin
+      random_request(port);
+    end
+  endfunction
+
+  initial begin
+    traffic = QUIET;
+    forever begin
+      @(negedge clk);
+      case (traffic)
+        WORKLOAD: begin
+          while (offers[0].size() < 3) begin
+            workload_cycle();
+          end
+        end
+        RANDOM, HOTSPOT: begin
+          for (int p = 0; p < PORTS; p++) begin
+            if (offers[p].size() < 2 && $urandom_range(99) < traffic_percent) begin
+              if (traffic == RANDOM) begin
+                random_request(p);
+              end else begin
+                hotspot_request(p);
+              end
+            end
+          end
+        end
+        default: ;
+      endcase
+    end
+  end
+
+  task automatic stop_traffic();
+    traffic = QUIET;
+    cycles(1);
+  endtask
+
+  function automatic void flush_offers();
+    for (int p = 0; p < PORTS; p++) begin
+      offers[p].delete();
+      offered[p] = accepted[p];
+    end
+  endfunction
+
+  function automatic void require_exact();
+    if (unchecked_answers != 0) begin
+      fail($sformatf("%0d answers had an order-free value the bench could not check", unchecked_answers));
+    end
+    if (model.order_free_updates != 0) begin
+      fail($sformatf("%0d updates met on a word in an order-free way", model.order_free_updates));
+    end
+  endfunction
+
+  function automatic string rate(longint count, longint span);
+    return $sformatf("%0.2f", real'(count) / real'(span));
+  endfunction
+
+  task automatic wait_ready(int limit = 400);
+    int waited;
+    waited = 0;
+    while (waited < limit) begin
+      if (host_req_ready[0] === 1'b1 && host_req_ready[1] === 1'b1 && host_req_ready[2] === 1'b1 && host_req_ready[3] === 1'b1) begin
+        break;
+      end
+      cycles(1);
+      waited++;
+    end
+    if (waited >= limit) begin
+      fail("host ready did not rise after reset");
+    end
+  endtask
+
+  // workload: the sustained figure, also the activity for power
+  task automatic run_workload();
+    int latency_low;
+    int latency_high;
+    longint start_edge;
+    int start_count;
+    longint window;
+    int taken;
+
+    // link latency kept within the credit return the vaults need at full rate
+    latency_low = 4;
+    latency_high = 12;
+    void'($value$plusargs("latency_low=%d", latency_low));
+    void'($value$plusargs("latency_high=%d", latency_high));
+    set_all_latencies(latency_low, latency_high);
+    build_pools(64, 4);
+    traffic = WORKLOAD;
+    cycles(300);
+    start_edge = edge_count;
+    start_count = requests_accepted;
+    $display("FIGURE workload_start_ns %0d", $time);
+    cycles(5000);
+    window = edge_count - start_edge;
+    taken = requests_accepted - start_count;
+    $display("FIGURE workload_end_ns %0d", $time);
+    $display("FIGURE requests_per_cycle %s", rate(taken, window));
+    $display("FIGURE cycles %0d", window);
+    if (taken != 4 * window) begin
+      $display("stalled host cycles by slice: %p", stalls_by_slice);
+      fail($sformatf("workload took %0d requests in %0d cycles, the specification requires four per cycle", taken, window));
+    end
+    stop_traffic();
+    flush_offers();
+    drain();
+    require_exact();
+    check_memory();
+    check_counters();
+  endtask
+
+  // random: uniformly hashed addresses, rate reported
+  task automatic run_random();
+    longint start_edge;
+    int start_count;
+
+    set_all_latencies(8, 24);
+    traffic = RANDOM;
+    traffic_percent = 100;
+    cycles(200);
+    start_edge = edge_count;
+    start_count = requests_accepted;
+    cycles(4000);
+    $display("FIGURE random_requests_per_cycle %s", rate(requests_accepted - start_count, edge_count - start_edge));
+    stop_traffic();
+    flush_offers();
+    drain();
+    require_exact();
+    check_memory();
+    check_counters();
+  endtask
+
+  // merge stream from one port; returns the edges of its first and last request
+  task automatic stream(int port, logic [39:0] address, int opcode, int count, bit unit_operand, output longint first, output longint last);
+    int base;
+    base = accept_edges[port].size();
+    for (int i = 0; i < count; i++) begin
+      send(port, address, opcode, unit_operand ? 64'd1 : pick_operand(opcode, address));
+    end
+    wait_taken(port);
+    first = accept_edges[port][base];
+    last = accept_edges[port][base + count - 1];
+    if (last - first != count - 1) begin
+      fail($sformatf("stream of %0d to word %h took %0d cycles", count, address[39:3], last - first + 1));
+    end
+  endtask
+
+  task automatic run_merge();
+    logic [39:0] address;
+    logic [31:0] merges_before;
+    logic [31:0] merges_after;
+    longint first;
+    longint last;
+    int merges;
+    int requests;
+    longint gap;
+    int stream_length;
+    logic [39:0] held [6];
+
+    set_all_latencies(6, 12);
+    stream_length = 200;
+
+    // entry held undispatched for want of a link credit
+    hold_vault(0, 7, 2);
+    address = place(7, 2, -1, 0);
+    read_register(MERGE_COUNT, merges_before);
+    stream(0, address, ADD, stream_length, 0, first, last);
+    cycles(8);
+    read_register(MERGE_COUNT, merges_after);
+    merges = merges_after - merges_before;
+    $display("FIGURE merges_per_cycle %s", rate(merges, last - first));
+    if (merges != stream_length - 1) begin
+      fail($sformatf("held stream of %0d gave %0d merges", stream_length, merges));
+    end
+    if (link_requests_of.exists(address[39:3])) begin
+      fail("held entry was sent without a link credit");
+    end
+
+    // every posted opcode folds into one cube request while held
+    for (int i = 0; i < 6; i++) begin
+      held[i] = place(7, 2, -1, 0);
+      stream(0, held[i], ADD + i, 12, 0, first, last);
+    end
+    cycles(20);
+    set_stall(7, 2, 0);
+    drain();
+    if (link_requests_of[address[39:3]] != 1) begin
+      fail($sformatf("held stream went out as %0d cube requests", link_requests_of[address[39:3]]));
+    end
+    for (int i = 0; i < 6; i++) begin
+      if (link_requests_of[held[i][39:3]] != 1) begin
+        fail($sformatf("held stream of opcode %0d went out as %0d cube requests", ADD + i, link_requests_of[held[i][39:3]]));
+      end
+    end
+
+    // free link credits: the stream keeps merging into a successor
+    address = place(5, 1, -1, 0);
+    watched_word = address[39:3];
+    link_edges_of_watched.delete();
+    cycles(50);
+    read_register(MERGE_COUNT, merges_before);
+    stream(0, address, ADD, stream_length, 0, first, last);
+    drain();
+    read_register(MERGE_COUNT, merges_after);
+    merges = merges_after - merges_before;
+    requests = link_requests_of[address[39:3]];
+    $display("FIGURE merges_per_cycle_free %s", rate(merges, last - first));
+    $display("FIGURE stream_cube_requests_free %0d", requests);
+    if (merges != stream_length - requests) begin
+      fail($sformatf("free stream: MERGE_COUNT rose by %0d, expected %0d less %0d cube requests", merges, stream_length, requests));
+    end
+    if (link_edges_of_watched.size() == 0 || link_edges_of_watched[0] - first > LATENCY_LIMIT) begin
+      fail("free stream: first cube request late or missing");
+    end
+    gap = 0;
+    for (int i = 1; i < link_edges_of_watched.size(); i++) begin
+      if (link_edges_of_watched[i] - link_edges_of_watched[i - 1] > gap) begin
+        gap = link_edges_of_watched[i] - link_edges_of_watched[i - 1];
+      end
+    end
+    $display("FIGURE stream_dispatch_gap_max %0d", gap);
+    if (link_edges_of_watched.size() > 0 && last - link_edges_of_watched[$] > 60) begin
+      fail("free stream: dispatch held off by the stream");
+    end
+
+    // a read from another port waits on a merge stream and is answered (DR-2)
+    address = place(3, 0, -1, 0);
+    for (int i = 0; i < 150; i++) begin
+      send(0, address, ADD, 64'd1);
+    end
+    cycles(60);
+    send_ranged(1, address, initial_word(address[39:3]), initial_word(address[39:3]) + 150);
+    wait_taken(1);
+    begin
+      int waited;
+      waited = 0;
+      while (pending.num() != 0 && waited < 400) begin
+        cycles(1);
+        waited++;
+      end
+      if (pending.num() != 0) begin
+        fail("read behind a merge stream not answered within 400 cycles");
+      end
+    end
+    wait_taken(0);
+    drain();
+
+    // merges alternating with allocations into one slice at one issue per cycle (DR-3)
+    set_all_latencies(4, 8);
+    address = place(3, 0, 0, 2);
+    begin
+      int base;
+      base = accept_edges[2].size();
+      for (int i = 1; i < 64; i++) begin
+        send(2, address, ADD, pick_operand(ADD, address));
+        send(2, place(3, -1, i, 2), ADD, pick_operand(ADD, address));
+      end
+      wait_taken(2);
+      if (accept_edges[2][$] - accept_edges[2][base] != 125) begin
+        fail($sformatf("alternating merges and allocations took %0d cycles for 126 requests", accept_edges[2][$] - accept_edges[2][base] + 1));
+      end
+    end
+    drain();
+    require_exact();
+    check_memory();
+    check_counters();
+  endtask
+
+  // replay: requests behind dispatched entries, answers exact
+  task automatic run_replay();
+    logic [39:0] address;
+    logic [63:0] current;
+    logic [39:0] words [PORTS][$];
+
+    set_all_latencies(30, 30);
+
+    // one port, one word, every opcode behind a dispatched entry
+    address = place(6, -1, -1, 0);
+    send(0, address, READ, '0);
+    send(0, address, ADD, 64'd5);
+    send(0, address, SWAP, 64'h1234_5678_9ABC_DEF0);
+    send(0, address, READ, '0);
+    send(0, address, CAS32, 64'hAAAA_5555_9ABC_DEF0);
+    send(0, address | 40'h4, CAS32, 64'h0F0F_0F0F_1234_5678);
+    send(0, address, READ, '0);
+    send(0, address, XOR, 64'hFF00_FF00_FF00_FF00);
+    send(0, address, OR, 64'h1);
+    send(0, address, 11, '0);
+    send(0, address, MIN, 64'h0000_0000_FFFF_0000);
+    send(0, address, MAX, 64'h0000_0001_0000_0000);
+    send(0, address, READ, '0);
+    send(0, address, AND, 64'hFFFF_FFFF_FFFF_FFF0);
+    send(0, address, SWAP, 64'd0);
+    send(0, address, READ, '0);
+    drain();
+
+    // CAS32 on both halves of one word back to back; bit 2 is left out of the match
+    address = place(1, -1, -1, 1);
+    current = initial_word(address[39:3]);
+    send(1, address | 40'h4, CAS32, {32'hCAFE_0001, current[63:32]});
+    send(1, address, CAS32, {32'hCAFE_0002, current[31:0]});
+    send(1, address, READ, '0);
+    send(1, address | 40'h4, CAS32, {32'hCAFE_0003, current[63:32]});
+    send(1, address | 40'h5, CAS32, {32'hCAFE_0004, 32'hCAFE_0001});
+    send(1, address | 40'h3, READ, '0);
+    drain();
+
+    // posted atomics behind a read, then a read behind them
+    address = place(2, -1, -1, 2);
+    send(2, address, READ, '0);
+    send(2, address, ADD, 64'd3);
+    send(2, address, ADD, 64'd4);
+    send(2, address, XOR, 64'h10);
+    send(2, address, READ, '0);
+    drain();
+
+    // back-to-back traffic to one set with every way live (DR-5)
+    set_all_latencies(6, 20);
+    for (int p = 0; p < 2; p++) begin
+      words[p].delete();
+      for (int i = 0; i < 2; i++) begin
+        words[p].push_back(place(2, i + 2 * p, 9, p));
+      end
+    end
+    for (int i = 0; i < 120; i++) begin
+      send_mixed(0, words[0][i % 2]);
+      send_mixed(1, words[1][(i / 3) % 2]);
+    end
+    drain();
+    set_all_latencies(30, 30);
+
+    // more waiters than replay slots on two slices
+    for (int p = 0; p < PORTS; p++) begin
+      words[p].delete();
+      for (int i = 0; i < 12; i++) begin
+        words[p].push_back(place((p < 2) ? 2 : 5, -1, -1, p));
+      end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      foreach (words[p][i]) begin
+        send(p, words[p][i], READ, '0);
+      end
+      foreach (words[p][i]) begin
+        send(p, words[p][i], SWAP, {$urandom, $urandom});
+        send(p, words[p][i], ADD, 64'd1);
+      end
+      foreach (words[p][i]) begin
+        send(p, words[p][i], READ, '0);
+      end
+    end
+    drain();
+
+    // out-of-order vault answers at full rate into in-order release
+    set_all_latencies(1, 40);
+    for (int p = 0; p < PORTS; p += 2) begin
+      words[p].delete();
+      for (int i = 0; i < 16; i++) begin
+        words[p].push_back(place(3, i % 4, -1, p));
+      end
+    end
+    for (int i = 0; i < 160; i++) begin
+      send_mixed(0, words[0][$urandom_range(15)]);
+      send_mixed(2, words[2][$urandom_range(15)]);
+    end
+    drain();
+    require_exact();
+    check_memory();
+    check_counters();
+  endtask
+
+  // two ports on one word in one cycle of an idle hub
+  task automatic conflict_pair(int first, int second, int first_opcode, int second_opcode);
+    logic [39:0] address;
+    logic [39:0] other;
+    drain();
+    address = place($urandom_range(SLICES - 1), -1, -1, first);
+    address[2] = 1'($urandom);
+    other = address;
+    other[1:0] = 2'($urandom);
+    lane_order_armed = 1;
+    send(first, address, first_opcode, pick_operand(first_opcode, address));
+    send(second, other, second_opcode, pick_operand(second_opcode, other));
+    wait_taken(first);
+    wait_taken(second);
+    lane_order_armed = 0;
+    if (accept_edges[first][$] != accept_edges[second][$]) begin
+      fail($sformatf("ports %0d and %0d on an idle hub were not taken in one cycle", first, second));
+    end
+    drain();
+    send(second, address, READ, '0);
+  endtask
+
+  task automatic run_conflict();
+    int combinations [9][2];
+    logic [39:0] address;
+    logic [39:0] words [6];
+
+    combinations = '{'{SWAP, READ}, '{READ, SWAP}, '{ADD, READ}, '{SWAP, SWAP}, '{CAS32, CAS32}, '{XOR, SWAP}, '{READ, ADD}, '{MAX, CAS32}, '{ADD, ADD}};
+    set_all_latencies(4, 12);
+
+    // lane order by host port number
+    for (int first = 0; first < PORTS; first++) begin
+      for (int second = first + 1; second < PORTS; second++) begin
+        for (int c = 0; c < 9; c++) begin
+          conflict_pair(first, second, combinations[c][0], combinations[c][1]);
+        end
+      end
+    end
+    drain();
+
+    // random pairs and opcodes
+    for (int i = 0; i < 80; i++) begin
+      int first;
+      int second;
+      first = $urandom_range(PORTS - 2);
+      second = $urandom_range(PORTS - 1, first + 1);
+      conflict_pair(first, second, $urandom_range(15), $urandom_range(15));
+    end
+
+    // second add in each cycle of the first one's dispatch (DR-1, merge in the closing cycle)
+    for (int gap = 0; gap <= 14; gap++) begin
+      int port;
+      port = gap % PORTS;
+      address = place(gap % SLICES, -1, -1, port);
+      send(port, address, ADD, pick_operand(ADD, address));
+      cycles(gap);
+      send(port, address, ADD, pick_operand(ADD, address));
+      drain();
+      send(port, address, READ, '0);
+      drain();
+    end
+
+    // a posted atomic never merges past a waiter, held and with free credits
+    hold_vault(1, 4, 2);
+    address = place(4, 2, -1, 1);
+    send(1, address, ADD, 64'd100);
+    send(1, address, READ, '0);
+    send(1, address, ADD, 64'd20);
+    send(1, address, READ, '0);
+    send(1, address, ADD, 64'd3);
+    wait_taken(1);
+    cycles(30);
+    set_stall(4, 2, 0);
+    drain();
+    address = place(4, 2, -1, 1);
+    send(1, address, ADD, 64'd100);
+    send(1, address, READ, '0);
+    send(1, address, ADD, 64'd20);
+    send(1, address, READ, '0);
+    drain();
+
+    // set full: a fifth word of one set is parked and a younger request waits behind it
+    set_latency(4, 60, 60);
+    for (int i = 0; i < 6; i++) begin
+      words[i] = place(4, -1, 17, 3);
+    end
+    for (int i = 0; i < 4; i++) begin
+      send(3, words[i], READ, '0);
+    end
+    send(3, words[4], ADD, 64'd7);
+    send(3, words[4], READ, '0);
+    send(3, words[5], SWAP, 64'h5555);
+    send(3, words[5], READ, '0);
+    send(3, words[0], SWAP, 64'h77);
+    send(3, words[0], READ, '0);
+    drain();
+    set_latency(4, 4, 12);
+
+    // swap then read behind a dispatched entry, the read sweeping its completion (DR-4)
+    set_all_latencies(20, 20);
+    for (int delay = 0; delay <= 36; delay++) begin
+      int port;
+      port = delay % PORTS;
+      address = place((delay * 3) % SLICES, -1, -1, port);
+      send(port, address, READ, '0);
+      send(port, address, SWAP, {$urandom, $urandom});
+      cycles(delay);
+      send(port, address, READ, '0);
+      drain();
+    end
+    require_exact();
+    check_memory();
+    check_counters();
+  endtask
+
+  // backpressure: host ready low for long stretches, link credits withheld, hot slices
+  bit pressure;
+
+  initial begin
+    pressure = 0;
+    forever begin
+      @(negedge clk);
+      if (pressure) begin
+        int port;
+        int stretch;
+        port = $urandom_range(PORTS - 1);
+        stretch = $urandom_range(300, 30);
+        rsp_ready_percent[port] = 0;
+        fork
+          begin
+            automatic int held_port = port;
+            automatic int held_stretch = stretch;
+            repeat (held_stretch) @(negedge clk);
+            rsp_ready_percent[held_port] = 100;
+          end
+        join_none
+        cycles($urandom_range(120, 20));
+      end
+    end
+  end
+
+  task automatic run_backpressure();
+    set_all_latencies(2, 40);
+    build_pools(16, 4);
+    pressure = 1;
+    traffic = HOTSPOT;
+    traffic_percent = 90;
+    for (int phase = 0; phase < 24; phase++) begin
+      hot_slice = $urandom_range(SLICES - 1);
+      for (int step = 0; step < 8; step++) begin
+        int slice;
+        int vault;
+        slice = $urandom_range(SLICES - 1);
+        vault = $urandom_range(VAULTS - 1);
+        set_stall(slice, vault, 1);
+        cycles(25);
+        if (step % 2 == 1) begin
+          for (int s = 0; s < SLICES; s++) begin
+            for (int v = 0; v < VAULTS; v++) begin
+              if (stalled[s][v] && $urandom_range(1) == 1) begin
+                set_stall(s, v, 0);
+              end
+            end
+          end
+        end
+        cycles(25);
+      end
+    end
+    pressure = 0;
+    stop_traffic();
+    flush_offers();
+    for (int s = 0; s < SLICES; s++) begin
+      for (int v = 0; v < VAULTS; v++) begin
+        set_stall(s, v, 0);
+      end
+    end
+    cycles(320);
+    for (int p = 0; p < PORTS; p++) begin
+      rsp_ready_percent[p] = 100;
+    end
+    drain();
+    require_exact();
+    check_memory();
+    check_counters();
+  endtask
+
+  // config: every register, SLVERR cases, merge_enable, counters, writes in traffic
+  task automatic run_config();
+    logic [31:0] value;
+    logic [31:0] scratch;
+    logic [31:0] previous;
+    logic [1:0] response;
+    logic [39:0] address;
+    logic [11:0] unmapped [6];
+    longint first;
+    longint last;
+    int merges_before;
+
+    set_all_latencies(4, 12);
+
+    // reset values
+    expect_read(ID, ID_VALUE);
+    expect_read(CONTROL, 32'h1);
+    expect_read(SCRATCH, 32'h0);
+    expect_read(REQUEST_COUNT, 32'h0);
+    expect_read(RESPONSE_COUNT, 32'h0);
+    expect_read(MERGE_COUNT, 32'h0);
+    read_register(STATUS, value);
+    if (value[0] != 1'b1 || value[15:8] != 8'h00 || value[31:16] != 16'h0 || value[7:2] != 6'h0) begin
+      fail($sformatf("STATUS %h after reset with nothing pending", value));
+    end
+
+    // read and write, byte strobes
+    expect_write(SCRATCH, 32'hA5A5_5A5A, 4'hF, OKAY);
+    expect_read(SCRATCH, 32'hA5A5_5A5A);
+    expect_write(SCRATCH, 32'hFFFF_FFFF, 4'b0101, OKAY);
+    expect_read(SCRATCH, 32'hA5FF_5AFF);
+    expect_write(SCRATCH, 32'h0000_0000, 4'b0000, OKAY);
+    expect_read(SCRATCH, 32'hA5FF_5AFF);
+    expect_write(SCRATCH, 32'h0000_0000, 4'b1010, OKAY);
+    expect_read(SCRATCH, 32'h00FF_00FF);
+    expect_write(CONTROL, 32'hFFFF_FFFF, 4'hF, OKAY);
+    expect_read(CONTROL, 32'h1);
+    expect_write(CONTROL, 32'h0, 4'b1110, OKAY);
+    expect_read(CONTROL, 32'h1);
+    expect_write(CONTROL, 32'h0, 4'b0001, OKAY);
+    expect_read(CONTROL, 32'h0);
+    expect_write(CONTROL, 32'h1, 4'hF, OKAY);
+    expect_read(CONTROL, 32'h1);
+
+    // read-only registers refuse writes and keep their values
+    expect_write(ID, 32'h0, 4'hF, SLVERR);
+    expect_read(ID, ID_VALUE);
+    expect_write(STATUS, 32'hFFFF_FFFF, 4'hF, SLVERR);
+    expect_write(REQUEST_COUNT, 32'h55, 4'hF, SLVERR);
+    expect_write(RESPONSE_COUNT, 32'h55, 4'hF, SLVERR);
+    expect_write(MERGE_COUNT, 32'h55, 4'hF, SLVERR);
+    expect_read(REQUEST_COUNT, 32'h0);
+    expect_read(RESPONSE_COUNT, 32'h0);
+    expect_read(MERGE_COUNT, 32'h0);
+
+    // unmapped and unaligned offsets
+    unmapped = '{12'h01C, 12'h020, 12'h100, 12'h800, 12'hFFC, 12'h00D};
+    foreach (unmapped[i]) begin
+      expect_read(unmapped[i], 32'h0, SLVERR);
+      expect_write(unmapped[i], 32'h1234_5678, 4'hF, SLVERR);
+    end
+    expect_read(SCRATCH, 32'h00FF_00FF);
+    expect_read(CONTROL, 32'h1);
+
+    // write data after the address: nothing is taken until both are offered
+    data_delay = 5;
+    expect_write(SCRATCH, 32'h2468_ACE0, 4'hF, OKAY);
+    expect_read(SCRATCH, 32'h2468_ACE0);
+    expect_write(ID, 32'h0, 4'hF, SLVERR);
+    data_delay = 0;
+
+    // slow response acceptance
+    axi_ready_percent = 20;
+    expect_write(SCRATCH, 32'h1357_9BDF, 4'hF, OKAY);
+    expect_read(SCRATCH, 32'h1357_9BDF);
+    expect_read(ID, ID_VALUE);
+    axi_ready_percent = 100;
+
+    // merge_enable 0: a same-address stream goes out request by request
+    expect_write(CONTROL, 32'h0, 4'hF, OKAY);
+    cycles(10);
+    address = place(6, 3, -1, 0);
+    read_register(MERGE_COUNT, value);
+    merges_before = value;
+    for (int i = 0; i < 24; i++) begin
+      send(0, address, ADD, pick_operand(ADD, address));
+    end
+    drain();
+    read_register(MERGE_COUNT, value);
+    if (value != merges_before || link_requests_of[address[39:3]] != 24) begin
+      fail($sformatf("merge_enable 0: %0d merges and %0d cube requests for 24 adds", value - merges_before, link_requests_of[address[39:3]]));
+    end
+
+    // held vault with merging off: adds wait their turn and none merges
+    hold_vault(1, 6, 1);
+    address = place(6, 1, -1, 1);
+    for (int i = 0; i < 6; i++) begin
+      send(1, address, ADD, 64'd2);
+    end
+    wait_taken(1);
+    read_register(STATUS, value);
+    if (value[8 + 6] != 1'b1 || value[1] != 1'b1) begin
+      fail($sformatf("STATUS %h with work held in slice 6", value));
+    end
+    cycles(20);
+    set_stall(6, 1, 0);
+    drain();
+    if (link_requests_of[address[39:3]] != 6) begin
+      fail($sformatf("merge_enable 0 with a held vault: %0d cube requests for 6 adds", link_requests_of[address[39:3]]));
+    end
+
+    // merge_enable 1 again: the held stream folds into one request
+    expect_write(CONTROL, 32'h1, 4'hF, OKAY);
+    cycles(10);
+    hold_vault(2, 0, 0);
+    address = place(0, 0, -1, 2);
+    read_register(MERGE_COUNT, value);
+    merges_before = value;
+    stream(2, address, OR, 16, 0, first, last);
+    cycles(10);
+    read_register(MERGE_COUNT, value);
+    if (value - merges_before != 15) begin
+      fail($sformatf("merge_enable 1: %0d merges for a held stream of 16", value - merges_before));
+    end
+    set_stall(0, 0, 0);
+    drain();
+    check_counters();
+
+    // configuration writes and counter reads during traffic
+    traffic = RANDOM;
+    traffic_percent = 80;
+    scratch = 32'h1357_9BDF;
+    previous = 0;
+    for (int i = 0; i < 24; i++) begin
+      logic [31:0] data;
+      logic [3:0] strobe;
+      int low;
+      data = $urandom;
+      strobe = 4'($urandom);
+      expect_write(SCRATCH, data, strobe, OKAY);
+      for (int b = 0; b < 4; b++) begin
+        if (strobe[b]) begin
+          scratch[8 * b +: 8] = data[8 * b +: 8];
+        end
+      end
+      expect_read(SCRATCH, scratch);
+      expect_write(CONTROL, 32'(i % 2), 4'hF, OKAY);
+      expect_read(CONTROL, 32'(i % 2));
+      low = requests_accepted;
+      read_register(REQUEST_COUNT, value);
+      if (value < previous || value < 32'(low - 2 * PORTS * 4) || value > 32'(requests_accepted)) begin
+        fail($sformatf("REQUEST_COUNT %0d read in traffic, bench counted %0d to %0d", value, low, requests_accepted));
+      end
+      previous = value;
+      read_register(STATUS, value);
+      if (value[0] != 1'b1) begin
+        fail($sformatf("STATUS %h in traffic", value));
+      end
+    end
+    expect_write(CONTROL, 32'h1, 4'hF, OKAY);
+    stop_traffic();
+    flush_offers();
+    drain();
+    require_exact();
+    check_memory();
+    check_counters();
+  endtask
+
+  // core reset helpers
+  word_address_t reset_words [$];
+
+  // hold the host ports with one request per port, to every pair across calls
+  function automatic void first_cycle_requests(int round);
+    for (int p = 0; p < PORTS; p++) begin
+      int slice;
+      slice = 2 * ((p + round) % 4) + (round % 2);
+      send(p, place(slice, -1, -1, p), (p % 2 == 0) ? SWAP : READ, {$urandom, $urandom});
+    end
+  endfunction
+
+  function automatic void note_reset();
+    model.touched_words(reset_words);
+    traffic = QUIET;
+    flush_offers();
+    replace_offers = 1;
+    requests_accepted = 0;
+    posted_accepted = 0;
+    responses_delivered = 0;
+    posted_link_requests = 0;
+  endfunction
+
+  // after a core reset every word touched since the last settle point comes from the cube
+  task automatic adopt_reset_words();
+    foreach (reset_words[i]) begin
+      if (!model.adopt(reset_words[i], cube_word(reset_words[i]))) begin
+        fail($sformatf("word %h holds %h after the reset, a value its port's requests never gave it", reset_words[i], cube_word(reset_words[i])));
+      end
+    end
+    reset_words.delete();
+    model.settle();
+    undispatched.delete();
+  endtask
+
+  task automatic check_first_cycle(int round);
+    logic [31:0] value;
+    wait_taken(0);
+    wait_taken(1);
+    wait_taken(2);
+    wait_taken(3);
+    read_register(STATUS, value);
+    if (value[0] != 1'b1) begin
+      fail($sformatf("round %0d: STATUS %h once host ready has risen", round, value));
+    end
+    for (int p = 1; p < PORTS; p++) begin
+      if (accept_edges[p][$] != accept_edges[0][$]) begin
+        fail($sformatf("round %0d: first requests after reset taken at edges %0d and %0d", round, accept_edges[0][$], accept_edges[p][$]));
+      end
+    end
+  endtask
+
+  task automatic run_reset_core();
+    logic [1:0] response;
+    logic [31:0] data;
+    bit axi_pending;
+    bit axi_accepted;
+    logic [31:0] written;
+
+    for (int round = 0; round < 24; round++) begin
+      set_all_latencies($urandom_range(2, 8), $urandom_range(10, 40));
+      build_pools(8, 2);
+      traffic = (round % 2 == 0) ? RANDOM : WORKLOAD;
+      traffic_percent = 70;
+      cycles($urandom_range(400, 60));
+
+      // an AXI write in flight on some rounds
+      axi_pending = (round % 3 != 2);
+      written = $urandom;
+      if (axi_pending) begin
+        axi_start(1, SCRATCH, written, 4'hF);
+        cycles($urandom_range(3));
+      end
+
+      #(period_ns * $urandom_range(90, 5) / 100.0);
+      rst_n = 1'b0;
+      axi_accepted = axi_busy && axi_aw_done && axi_w_done;
+      note_reset();
+      first_cycle_requests(round);
+      fork
+        begin
+          #(period_ns * core_reset_cycles);
+          rst_n = 1'b1;
+        end
+        begin
+          if (axi_pending) begin
+            axi_finish(response, data);
+            if (axi_accepted && response != SLVERR) begin
+              fail($sformatf("round %0d: write accepted before the core reset answered %0d", round, response));
+            end
+          end
+          axi_start(0, SCRATCH, '0, '0);
+        end
+      join
+      check_first_cycle(round);
+      axi_finish(response, data);
+      if (response != OKAY || (data != 0 && !(axi_pending && !axi_accepted && data == written))) begin
+        fail($sformatf("round %0d: SCRATCH read after the core reset gave %h response %0d", round, data, response));
+      end
+      expect_read(CONTROL, 32'h1);
+      expect_write(SCRATCH, 32'h0, 4'hF, OKAY);
+      drain(0);
+      adopt_reset_words();
+      check_counters();
+    end
+    check_memory();
+  endtask
+
+  // AXI reset in every cycle of a transfer; the next transfer gets its own response
+  task automatic run_reset_axi();
+    int write_cycles;
+    int read_cycles;
+    logic [1:0] response;
+    logic [31:0] data;
+    logic [31:0] scratch;
+    logic [31:0] written;
+
+    set_all_latencies(4, 16);
+    build_pools(8, 2);
+    traffic = RANDOM;
+    traffic_percent = 30;
+    scratch = 0;
+    begin
+      longint started;
+      started = axi_edge_count;
+      expect_write(SCRATCH, 32'h0, 4'hF, OKAY);
+      write_cycles = int'(axi_edge_count - started);
+      started = axi_edge_count;
+      expect_read(SCRATCH, 32'h0);
+      read_cycles = int'(axi_edge_count - started);
+      $display("FIGURE axi_write_cycles %0d", write_cycles);
+      $display("FIGURE axi_read_cycles %0d", read_cycles);
+    end
+    for (int kind = 0; kind < 4; kind++) begin
+      for (int delay = 0; delay <= ((kind < 2) ? write_cycles : read_cycles) + 1; delay++) begin
+        bit finished;
+        written = $urandom;
+        case (kind)
+          0: axi_start(1, SCRATCH, written, 4'hF);
+          1: axi_start(1, ID, written, 4'hF);
+          2: axi_start(0, SCRATCH, '0, '0);
+          default: axi_start(0, 12'h020, '0, '0);
+        endcase
+        repeat (delay) @(negedge axi_clk);
+        #(period_ns * $urandom_range(180, 10) / 100.0);
+        finished = axi_finished();
+        axi_rst_n = 1'b0;
+        if (finished) begin
+          axi_finish(response, data);
+        end
+        case (kind)
+          0: axi_start(1, ID, '0, 4'hF);
+          1: axi_start(1, SCRATCH, written, 4'hF);
+          2: axi_start(0, ID, '0, '0);
+          default: axi_start(0, SCRATCH, '0, '0);
+        endcase
+        #(2.0 * period_ns * AXI_RESET_CYCLES - period_ns / 2.0);
+        axi_rst_n = 1'b1;
+        axi_finish(response, data);
+        case (kind)
+          0: begin
+            if (response != SLVERR) begin
+              fail($sformatf("write to ID after the AXI reset answered %0d (delay %0d)", response, delay));
+            end
+            read_register(SCRATCH, data);
+            if (data != scratch && data != written) begin
+              fail($sformatf("SCRATCH %h after a write cut by the AXI reset, expected %h or %h", data, scratch, written));
+            end
+            scratch = data;
+          end
+          1: begin
+            if (response != OKAY) begin
+              fail($sformatf("write to SCRATCH after the AXI reset answered %0d (delay %0d)", response, delay));
+            end
+            scratch = written;
+            expect_read(SCRATCH, scratch);
+          end
+          2: begin
+            if (response != OKAY || data != ID_VALUE) begin
+              fail($sformatf("read of ID after the AXI reset gave %h response %0d (delay %0d)", data, response, delay));
+            end
+          end
+          default: begin
+            if (response != OKAY || data != scratch) begin
+              fail($sformatf("read of SCRATCH after the AXI reset gave %h response %0d, expected %h (delay %0d)", data, response, scratch, delay));
+            end
+          end
+        endcase
+        cycles($urandom_range(6));
+      end
+    end
+    expect_read(CONTROL, 32'h1);
+    stop_traffic();
+    flush_offers();
+    drain();
+    require_exact();
+    check_memory();
+    check_counters();
+  endtask
+
+  // both resets, together and overlapping, across a transfer
+  task automatic run_reset_both();
+    logic [1:0] response;
+    logic [31:0] data;
+
+    for (int round = 0; round < 24; round++) begin
+      real core_start;
+      real axi_start_time;
+      real core_end;
+      real axi_end;
+      set_all_latencies($urandom_range(2, 8), $urandom_range(10, 30));
+      build_pools(8, 2);
+      traffic = RANDOM;
+      traffic_percent = 60;
+      cycles($urandom_range(200, 40));
+      if (round % 2 == 0) begin
+        axi_start(1, SCRATCH, $urandom, 4'hF);
+      end else begin
+        axi_start(0, STATUS, '0, '0);
+      end
+      repeat (round % 6) @(negedge axi_clk);
+
+      // offsets in clk periods from now
+      case (round % 4)
+        0: begin core_start = 0; axi_start_time = 0; end
+        1: begin core_start = 1 + (round % 3); axi_start_time = 0; end
+        2: begin core_start = 0; axi_start_time = 1 + (round % 3); end
+        default: begin core_start = 0; axi_start_time = 2; end
+      endcase
+      core_end = core_start + core_reset_cycles + ((round % 4 == 3) ? 0 : (round % 3));
+      axi_end = axi_start_time + 2 * AXI_RESET_CYCLES + ((round % 4 == 3) ? 3 : 0);
+      #(period_ns * $urandom_range(90, 10) / 100.0);
+      fork
+        begin
+          #(period_ns * core_start);
+          rst_n = 1'b0;
+          note_reset();
+          first_cycle_requests(round);
+          #(period_ns * (core_end - core_start));
+          rst_n = 1'b1;
+        end
+        begin
+          #(period_ns * axi_start_time);
+          axi_rst_n = 1'b0;
+          #(period_ns * (axi_end - axi_start_time));
+          axi_rst_n = 1'b1;
+        end
+        begin
+          #(period_ns * 0.25);
+          axi_start(0, SCRATCH, '0, '0);
+        end
+      join
+      check_first_cycle(round);
+      axi_finish(response, data);
+      if (response != OKAY || data != 0) begin
+        fail($sformatf("round %0d: SCRATCH read after both resets gave %h response %0d", round, data, response));
+      end
+      expect_read(CONTROL, 32'h1);
+      drain(0);
+      adopt_reset_words();
+      check_counters();
+    end
+    check_memory();
+  endtask
+
+  // idle: root gate closing, requests into a stopped clock, a response held across closing
+  task automatic wait_gate_closed(int limit = 3000);
+    logic [31:0] value;
+    int waited;
+    waited = 0;
+    value = 32'h2;
+    while (waited < limit) begin
+      read_register(STATUS, value);
+      if (value[1] == 1'b0) begin
+        break;
+      end
+      cycles(12);
+      waited += 16;
+    end
+    if (value[1] != 1'b0) begin
+      fail($sformatf("root clock gate still enabled with nothing pending, STATUS %h", value));
+    end
+  endtask
+
+  task automatic measure_latency(int port, int slice, output int latency);
+    longint taken;
+    int waited;
+    wait_taken(port);
+    taken = accept_edges[port][$];
+    waited = 0;
+    while (last_link_edge[slice] <= taken && waited < 40) begin
+      cycles(1);
+      waited++;
+    end
+    latency = int'(last_link_edge[slice] - taken);
+    if (last_link_edge[slice] <= taken || latency > LATENCY_LIMIT) begin
+      fail($sformatf("port %0d to slice %0d: request taken at edge %0d reached the link %0d edges later", port, slice, taken, latency));
+    end
+  endtask
+
+  task automatic run_idle();
+    logic [31:0] value;
+    int latency;
+    int pair_latency [4];
+    logic [39:0] address;
+
+    set_all_latencies(4, 8);
+    wait_gate_closed();
+    $display("FIGURE idle_start_ns %0d", $time);
+    cycles(400);
+    $display("FIGURE idle_end_ns %0d", $time);
+    read_register(STATUS, value);
+    if (value[1] != 1'b0 || value[15:8] != 8'h00) begin
+      fail($sformatf("STATUS %h after 400 idle cycles", value));
+    end
+
+    // one request into a stopped clock for every slice from every port
+    for (int pair = 0; pair < 4; pair++) begin
+      pair_latency[pair] = 0;
+      for (int side = 0; side < 2; side++) begin
+        for (int port = 0; port < PORTS; port++) begin
+          int slice;
+          int opcode;
+          slice = 2 * pair + side;
+          wait_gate_closed();
+          cycles((pair + side + port) % 6);
+          address = place(slice, -1, -1, port);
+          opcode = (port == 3) ? 13 : ((side == 1) ? SWAP : READ);
+          send(port, address, opcode, {$urandom, $urandom});
+          measure_latency(port, slice, latency);
+          if (latency > pair_latency[pair]) begin
+            pair_latency[pair] = latency;
+          end
+          drain();
+        end
+      end
+      $display("FIGURE idle_latency_pair%0d %0d", pair, pair_latency[pair]);
+    end
+
+    // a request in each cycle of the gate's hold after the last response
+    for (int delay = 0; delay < 10; delay++) begin
+      int slice;
+      slice = 7 - (delay % 2);
+      drain();
+      cycles(delay);
+      send(delay % PORTS, place(slice, -1, -1, delay % PORTS), READ, '0);
+      measure_latency(delay % PORTS, slice, latency);
+    end
+    drain();
+
+    // a response held with ready low across the time the gate would close
+    wait_gate_closed();
+    rsp_ready_percent[2] = 0;
+    send(2, place(6, -1, -1, 2), READ, '0);
+    wait_taken(2);
+    cycles(300);
+    if (host_rsp_valid[2] !== 1'b1 || pending.num() != 1) begin
+      fail("held response not waiting at host port 2");
+    end
+    read_register(STATUS, value);
+    if (value[1] != 1'b1) begin
+      fail($sformatf("root clock gate closed with a response held, STATUS %h", value));
+    end
+    rsp_ready_percent[2] = 100;
+    cycles(100);
+    if (pending.num() != 0) begin
+      fail("held response not delivered");
+    end
+    wait_gate_closed();
+
+    // an error from the cube reaches the host
+    inject_error(5);
+    send(1, place(5, -1, -1, 1), READ, '0);
+    drain();
+
+    // a configuration write into a stopped clock
+    expect_write(SCRATCH, 32'h600D_CAFE, 4'hF, OKAY);
+    expect_read(SCRATCH, 32'h600D_CAFE);
+    wait_gate_closed();
+    require_exact();
+    check_memory();
+    check_counters();
+  endtask
+
+  // run selection and verdict
+  task automatic finish_run();
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors in run %s", failures, test_name);
+    end
+    $finish;
+  endtask
+
+  initial begin
+    longint watchdog;
+    watchdog = WATCHDOG_CYCLES;
+    forever begin
+      @(negedge clk);
+      if (edge_count > watchdog) begin
+        fail($sformatf("watchdog: run %s still going after %0d cycles", test_name, edge_count));
+        finish_run();
+      end
+    end
+  end
+
+  initial begin
+    model = new();
+    failures = 0;
+    edge_count = 0;
+    axi_edge_count = 0;
+    checking = 0;
+    replace_offers = 0;
+    lane_order_armed = 0;
+    last_accept_edge = -1000;
+    fresh_count = 1;
+    watched_word = '1;
+    axi_go = 0;
+    axi_busy = 0;
+    axi_ready_percent = 100;
+    data_delay = 0;
+    data_wait = 0;
+    axi_request_serial = 0;
+    axi_active_serial = 0;
+    axi_done_serial = 0;
+    core_reset_edges = 0;
+    axi_reset_edges = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      driving[p] = 0;
+      next_tag[p] = 11'(p * 500);
+      rsp_ready_percent[p] = 100;
+      offered[p] = 0;
+      accepted[p] = 0;
+      host_req_valid[p] = 1'b0;
+      host_req_data[p] = '0;
+      host_rsp_ready[p] = 1'b1;
+      rsp_was_stalled[p] = 0;
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      last_link_edge[s] = 0;
+      for (int v = 0; v < VAULTS; v++) begin
+        stalled[s][v] = 0;
+      end
+    end
+    clear_link_state();
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+    s_axi_awaddr = '0;
+    s_axi_araddr = '0;
+    s_axi_wdata = '0;
+    s_axi_wstrb = '0;
+    rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    verbose = $test$plusargs("verbose");
+    core_reset_cycles = CORE_RESET_CYCLES;
+    void'($value$plusargs("core_reset_cycles=%d", core_reset_cycles));
+    taken_since_reset = 1;
+    core_ready_seen = 0;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+
+    cycles(8);
+    rst_n = 1'b1;
+    axi_rst_n = 1'b1;
+    wait_ready();
+    cycles(4);
+
+    case (test_name)
+      "workload": run_workload();
+      "random": run_random();
+      "merge": run_merge();
+      "replay": run_replay();
+      "conflict": run_conflict();
+      "backpressure": run_backpressure();
+      "config": run_config();
+      "reset_core": run_reset_core();
+      "reset_axi": run_reset_axi();
+      "reset_both": run_reset_both();
+      "idle": run_idle();
+      default: fail($sformatf("unknown run %s", test_name));
+    endcase
+    $display("latency: %0d isolated requests, longest %0d cycles", latency_samples, latency_max);
+    finish_run();
+  end
+
+endmodule
