@@ -54,8 +54,11 @@ set_output_delay {*}[at_mean_arrival clk] -min 0 $spine_outputs
 
 # scan
 # chains run from the top's scan port flops, which sit beside the spine, so they get the spine budgets
-set scan_inputs [get_ports {scan_en scan_in*}]
-set_input_delay {*}[at_mean_arrival clk] -max 800 $scan_inputs
-set_input_delay {*}[at_mean_arrival clk] -min 0 $scan_inputs
+set_input_delay {*}[at_mean_arrival clk] -max 800 [get_ports scan_in*]
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_in*]
+# scan_en changes only while the shift clock runs at 10 ns, so where it is left free it is given
+# the whole cycle for its tree to every scan flop and clock gate
+set_input_delay {*}[at_mean_arrival clk] -max 0 [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
 set_output_delay {*}[at_mean_arrival clk] -max 850 [get_ports scan_out*]
 set_output_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_out*]

@@ -14,7 +14,7 @@ clock         period    source
 ``axi_clk``   2.5 ns    configuration clock on its own pin, south edge
 ============= ========= ======================================================================
 
-``axi_clk`` must be derived from the same source as ``clk``, and each of its rising edges must be aligned with a rising edge of ``clk`` at the block's pins. The block times every path between the two clocks as a synchronous path and has no synchronizer on them, so a phase error between the pins comes straight out of those paths' margins. There are no other clocks. In scan shift both clocks run at 10 ns with ``scan_en`` high.
+``axi_clk`` must be derived from the same source as ``clk``, and each of its rising edges must be aligned with a rising edge of ``clk`` at the block's pins. The block times every path between the two clocks as a synchronous path and has no synchronizer on them, so a phase error between the pins comes straight out of those paths' margins. There are no other clocks. In scan shift both clocks run at 10 ns with ``scan_en`` high. Both clocks must run whenever the block is used and during its resets. The block stops its own gated branch when it is idle, so the chip needs no clock gate in front of it.
 
 Inside the block both clocks are balanced to one insertion target of at most 590 ps from the pin to every flop and SRAM clock pin, planned at 450 ps. The chip's clock tree balances the host network-on-chip against that figure. The clock-arrival table in the README lists the measured arrival at every slice clock port, every SRAM clock pin class and every spine flop group.
 
@@ -66,7 +66,7 @@ SPEF                        extracted parasitics of each level, one per corner
 SDC                         one per mode (``func`` and ``shift``) for each level
 =========================== ===================================================================
 
-Every view is built by make from the repository. The SRAM timing inside the slice rests on the kit's typical-only views of ``fakeregfile_64x64`` and ``fakeregfile_128x64``, so slice figures that involve the macros are estimates at the slow and fast corners.
+Every view is built by make from the repository, the slice's LEF by ``make slice-abstract`` and its Liberty by ``make slice-views``. The SRAM timing inside the slice rests on the kit's typical-only views of ``fakeregfile_64x64`` and ``fakeregfile_128x64``, so slice figures that involve the macros are estimates at the slow and fast corners.
 
 Pins
 ====

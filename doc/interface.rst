@@ -72,7 +72,7 @@ bits         host response field
 [79:77]      zero
 ============ ====================================================
 
-The word address is address bits [39:3]. Address bits [1:0] are ignored, and bit 2 is ignored except by CAS32, where it selects the half word. The design never interprets the host tag. It is returned unchanged, and hosts match responses by it.
+The error bit of a cube response to posted atomics is not reported, because they get no host response. The word address is address bits [39:3]. Address bits [1:0] are ignored, and bit 2 is ignored except by CAS32, where it selects the half word. The design never interprets the host tag. It is returned unchanged, and hosts match responses by it.
 
 Operations
 ----------
@@ -190,8 +190,8 @@ Credits
 =================== ======================= ========= ======================================================
 credit              held by                 count     returned by
 =================== ======================= ========= ======================================================
-slice ingress       top, per slice          8         ``req_credit`` pulse when the slice issues from its
-                                                      ingress FIFO
+slice ingress       top, per slice          8         ``req_credit`` pulse when the slice issues a request
+                                                      that came from the spine
 slice response      slice                   4         ``rsp_credit`` pulse when the top moves the response
                                                       into a host response register
 link buffer         slice, per vault        8         ``link{s}_req_credit[v]`` pulse from the link
@@ -293,26 +293,26 @@ Resets
 
 No port accepts a transfer while the logic behind it is in reset. Edges are counted from the first rising edge of the port's clock after the reset falls.
 
-=================== ===================================================================================================
+=================== ==================================================================================================
 reset               effect
-=================== ===================================================================================================
+=================== ==================================================================================================
 ``rst_n`` alone     Resets the hub, spine, slices and configuration registers and restores the register reset values.
                     Requests and responses in flight are discarded and get no response. ``host{p}_req_ready``,
                     ``AWREADY`` and ``ARREADY`` are low from the assertion until every slice has returned
-                    ``reset_done`` after the release. ``host{p}_rsp_valid`` is low from edge 2.
-                    ``link{s}_req_valid`` can stay high until edge 5 and is low from edge 6, and the link controllers,
-                    which are in reset then, drop it. An
-                    AXI4-Lite transfer accepted before or during the core reset is answered with SLVERR and has no
-                    effect. Link inputs are ignored until the slice's reset is done. The cube link controllers must be
-                    reset by the same ``rst_n``.
+                    ``reset_done`` after the release. ``host{p}_rsp_valid`` is low from edge 2. ``link{s}_req_valid``
+                    can stay high until edge 5 and is low from edge 6, and the link controllers, which are in reset
+                    then, drop it. An AXI4-Lite transfer accepted before or during the core reset is answered with
+                    SLVERR and has no effect. Link inputs are ignored until the slice's reset is done. The cube link
+                    controllers must be reset by the same ``rst_n``.
 ``axi_rst_n`` alone Resets the AXI4-Lite handshake state only. ``AWREADY``, ``WREADY``, ``ARREADY``, ``BVALID`` and
-                    ``RVALID`` are low from edge 1 until the synchronizer releases, and no transfer is accepted. A
-                    transfer accepted before the reset gets no response, and a write among them may or may not have
-                    taken effect. Configuration, counters and traffic are unaffected. A completion that the core side
-                    owed to a cleared transfer is dropped, so the first transfer after the reset gets its own response.
+                    ``RVALID`` are low at every edge at which ``axi_rst_n`` is low and until the synchronizer
+                    releases, and no transfer is accepted. A transfer accepted before the reset gets no response, and
+                    a write among them may or may not have taken effect. Configuration, counters and traffic are
+                    unaffected. A completion that the core side owed to a cleared transfer is dropped, so the first
+                    transfer after the reset gets its own response.
 both                The union of both. AXI4-Lite ready stays low until the core's reset is done, even if ``axi_rst_n``
                     was released first.
-=================== ===================================================================================================
+=================== ==================================================================================================
 
 ``rst_n`` must stay low for at least 5 ``clk`` cycles and ``axi_rst_n`` for at least 2 ``axi_clk`` cycles, with the clocks running. The derivation is in Baltrum-AOS specification, Resets.
 

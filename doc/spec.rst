@@ -4,14 +4,14 @@ Baltrum-AOS specification
 
 Baltrum-AOS is the near-memory atomic offload scheduler between the host's network-on-chip and two 16-vault memory cubes. It takes reads and atomic operations on four host request ports, folds posted atomics to one address while they wait, holds back requests that must follow an earlier one to the same address, and sends the rest over one credited cube link per slice. Cube responses are released in order and returned on four host response ports.
 
-The design is built in ASAP7 for an 800 MHz core clock. It consists of eight copies of one hardened partition, ``baltrum_slice`` (instances ``u_slice0`` to ``u_slice7``), and the top level ``baltrum_top``, which holds the host ports, both crossbars and the AXI4-Lite configuration port in a hub and a spine between the slices. Slice ``2k`` lies west of the spine and serves cube 0, slice ``2k+1`` lies east of it and serves cube 1, and together they form pair ``k``. Pair 0 is nearest the host ports and the clock entry, pair 3 is farthest. Each slice serves four vaults of its cube. The full design is about 224,000 placed cells and 48 SRAM macros.
+The design is built in ASAP7 for an 800 MHz core clock. It consists of eight copies of one hardened partition, ``baltrum_slice`` (instances ``u_slice0`` to ``u_slice7``), and the top level ``baltrum_top``, which holds the host ports, both crossbars and the AXI4-Lite configuration port in a hub and a spine between the slices. Slice ``2k`` lies west of the spine and serves cube 0, slice ``2k+1`` lies east of it and serves cube 1, and together they form pair ``k``. Pair 0 is nearest the host ports and the clock entry, pair 3 is farthest. Each slice serves four vaults of its cube. The requirement puts the full design at about 224,000 placed cells and 48 SRAM macros. The first syntheses give 303,075 cells (eight slices of 35,754 and a top of 17,043), before placement.
 
 Ports, field formats, registers and the outcome of every contention case are specified in Baltrum-AOS interface. This document covers the structure, the timing and the physical plan.
 
 Data flow
 =========
 
-A request is taken on a host port into the hub at the south end of the spine. The hub classifies it as a read, a posted atomic or a returning atomic, hashes its address to a slice and a vault, and broadcasts it up the spine. Two selects beside each pair pick the requests granted to each slice, so every slice can take up to two requests a cycle into its ingress FIFO.
+A request is taken on a host port into the hub at the south end of the spine. The hub hashes its address to a slice and a vault and broadcasts it up the spine. Its opcode class (read, posted atomic or returning atomic) is decoded in the slice, where it decides merging and the host response. Two selects beside each pair pick the requests granted to each slice, so every slice can take up to two requests a cycle into its ingress FIFO.
 
 The slice issues one request per cycle. It looks the address up in a four-way in-flight table of 64 sets. A posted atomic that finds an open entry of the same opcode is merged into it. A request that must follow an earlier request to its address waits in the replay queue. Any other request gets a new entry and joins the queue of its vault. A vault queue sends its head entry over the cube link when it holds a link credit and a free cube tag.
 
@@ -340,7 +340,7 @@ The die follows from the slice outline and is 335.502 by 413.370 um with the fir
 
 Host, AXI4-Lite, scan, clock and reset pins lie in the middle 160 um of the south edge, host ports 0 and 1 to the west of the clock and configuration pins and host ports 2 and 3 to the east. Link pins of each slice lie on the east or west die edge beside that slice. The top routes on M1 to M7 and may cross the slices on M6 and M7. M8 and M9 carry power.
 
-The spine carries about 1,300 vertical signal wires at the hub: four request lanes of 121 bits, eight response lanes of 82 bits, and about 150 control and scan wires. A 40 um spine holds 833 M5 and 625 M7 tracks, about 1,300 after the power straps, and M3 between the select cells adds more (estimate). Response lanes of a pair may route over its slices on M7 to relieve the spine.
+The spine carries about 1,300 vertical signal wires at the hub: four request lanes of 121 bits, eight response lanes of 80 wires (79 used bits and valid), and about 150 control and scan wires. A 40 um spine holds 833 M5 and 625 M7 tracks, about 1,300 after the power straps, and M3 between the select cells adds more (estimate). Response lanes of a pair may route over its slices on M7 to relieve the spine.
 
 Buffer depths
 =============
@@ -392,7 +392,7 @@ Power
 
 The static IR drop limit of 2% per rail is shared between the levels because their drops add: 0.4% inside the slice and 1.6% at the top. The split is checked after the first grid run of each level.
 
-The slice grid uses M1 and M2 rails with M4 and M5 straps and brings its supply pins up on M5. The top joins them with M6 and M7 straps under an M8 and M9 mesh. VDD and VSS bumps stand each on a 35 um grid, with VSS offset by half a pitch in both axes, and two M8 and two M9 straps of each rail run under every bump pad. Sign-off takes the strap area under each 16 um pad as its source.
+The slice grid uses M1 and M2 rails under M5 straps on a 2.16 um pitch, which also reach the SRAMs' M4 supply bars, and its M5 straps are its supply pins. The top joins them with M6 and M7 straps under an M8 and M9 mesh. VDD and VSS bumps stand each on a 35 um grid, with VSS offset by half a pitch in both axes, and two M8 and two M9 straps of each rail run under every bump pad. Sign-off takes the strap area under each 16 um pad as its source.
 
 SRAM power dominates the slice's density. The specification assumes 1.6 mW for each 64x64 macro and 2.2 mW for each 128x64 macro at 800 MHz, 12.0 mW per slice and 96 mW in all, or about 0.9 W/mm2 over the present slice outline and 1.3 W/mm2 over the planned one. These figures are given to sign-off as each macro's power, and the kit's own Liberty power of these macros is removed from a run-time copy so that it is not counted twice.
 

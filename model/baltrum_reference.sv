@@ -34,13 +34,9 @@ package baltrum_reference_pkg;
     // cycles in which the hub was idle and two ports met on one slice
     bit lane_ordered[longint];
 
-    int accepted;
-    int order_free_answers;
     int order_free_updates;
 
     function new();
-      accepted = 0;
-      order_free_answers = 0;
       order_free_updates = 0;
     endfunction
 
@@ -120,9 +116,6 @@ package baltrum_reference_pkg;
       expectation.data = outcome.response;
 
       if (!expectation.determined) begin
-        if (expectation.answered) begin
-          order_free_answers++;
-        end
         if (operation != READ) begin
           uncertain[word_address] = 1;
           order_free_updates++;
@@ -139,7 +132,6 @@ package baltrum_reference_pkg;
       touch.cycle = cycle;
       touch.opcode = operation;
       touches[word_address].push_back(touch);
-      accepted++;
       return expectation;
     endfunction
 

@@ -1,10 +1,4 @@
 #!/usr/bin/env python3
-"""Hold a placed block to its floorplan and scan targets.
-
-Reads the floorplan and placed DEF files that the flow writes, the kit's LEF files for cell
-sizes, and the level's setup file for the targets. Prints one PASS or FAIL line per check and
-exits with 1 on any failure, or 2 when the inputs can't be read.
-"""
 import argparse
 import glob
 import os
@@ -103,7 +97,7 @@ class Checker:
             self.failures += 1
 
 
-def is_macro(master, sizes):
+def is_macro(master):
     return master.startswith("fakeregfile") or master.startswith("fakeram")
 
 
@@ -126,7 +120,7 @@ def utilization(design, sizes):
 def macro_boxes(design, sizes):
     boxes = {}
     for name, (master, status, x, y, orientation) in design["components"].items():
-        if is_macro(master, sizes):
+        if is_macro(master):
             width, height = sizes[master]
             boxes[name] = (master, status, orientation, (x, y, x + width, y + height))
     return boxes
@@ -175,7 +169,7 @@ def check_macros(check, design, sizes, halo):
     # keep-outs: no cell within the halo of a macro
     intruders = []
     for name, (master, status, x, y, orientation) in design["components"].items():
-        if is_macro(master, sizes) or x is None or master not in sizes:
+        if is_macro(master) or x is None or master not in sizes:
             continue
         width, height = sizes[master]
         for macro, (_, _, _, box) in boxes.items():
@@ -297,7 +291,7 @@ def check_scan(check, design, chains):
 
 
 def main():
-    parser = argparse.ArgumentParser()
+    parser = argparse.ArgumentParser(description="Hold a placed block to its floorplan and scan targets.")
     parser.add_argument("--floorplan-def", required=True)
     parser.add_argument("--def", dest="placed_def", required=True)
     parser.add_argument("--setup", required=True)

@@ -23,8 +23,11 @@ set height [expr {2.16 * round($height / 2.16)}]
 puts [format "outline: %.3f x %.3f um, cells %.1f um2, SRAMs %.1f um2, utilization %.1f%%" \
   $width $height $cell_area $macro_area [expr {100 * ($cell_area + $macro_area) / ($width * $height)}]]
 
-# the block has no ring, so core and die are one
-initialize_floorplan -die_area "0 0 $width $height" -core_area "0 0 $width $height" -site asap7sc7p5t
+# rows stop one row short of the north and south edges, so that the outer rails lie inside the die
+# and keep their vias, while the SRAMs still stand on the edges
+set row_height 0.27
+initialize_floorplan -die_area "0 0 $width $height" -core_area "0 $row_height $width [expr {$height - $row_height}]" \
+  -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 
 # SRAMs

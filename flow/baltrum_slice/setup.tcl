@@ -1,4 +1,5 @@
 set design baltrum_slice
+set clock_period_ps 1250
 
 set rtl_files [concat \
   rtl/common/baltrum_pkg.sv \

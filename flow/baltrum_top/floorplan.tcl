@@ -26,12 +26,14 @@ set hub 20.0
 set site_width 0.054
 set row_height 0.27
 
-set die_width [expr {ceil((2 * $strip + 2 * $slice_width + $spine) / $site_width) * $site_width}]
-set die_height [expr {ceil(($hub + 4 * $slice_height + 3 * $channel + 0.54) / $row_height) * $row_height + 0.54}]
-puts [format "die %.3f x %.3f um, slice %.3f x %.3f um" $die_width $die_height $slice_width $slice_height]
-
 # the core stands two rows in from the die so that the outer rails keep their vias
 set margin 0.54
+set core_width [expr {ceil((2 * $strip + 2 * $slice_width + $spine - 2 * $margin) / $site_width) * $site_width}]
+set core_height [expr {ceil(($hub + 4 * $slice_height + 3 * $channel - $margin) / $row_height) * $row_height}]
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+puts [format "die %.3f x %.3f um, slice %.3f x %.3f um" $die_width $die_height $slice_width $slice_height]
+
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]] -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
@@ -61,10 +63,10 @@ foreach x [list $west_x $east_x] {
 }
 foreach box $channel_boxes {
   lassign $box x0 y0 x1 y1
-  set blockage [odb::dbBlockage_create $block [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]]
+  odb::dbBlockage_create $block [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
 }
 
-# rows are cut 2 um around the slices, so the channels lose their rows entirely
+# rows stop 2 um above and below a slice, so the 4 um channels keep no rows at all
 tapcell -distance 25 \
   -tapcell_master TAPCELL_ASAP7_75t_R \
   -endcap_master TAPCELL_ASAP7_75t_R \

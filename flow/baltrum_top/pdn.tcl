@@ -3,7 +3,8 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# bump grid: each rail on a 35 um square grid, VSS offset by half a pitch in both axes
+# bumps
+# Each rail has its bumps on a 35 um square grid, and the VSS grid is offset by half a pitch both ways.
 set bump_pitch 35.0
 set bump_pad 16.0
 set die [$block getDieArea]

@@ -27,8 +27,9 @@ foreach port [$block getBTerms] {
     expr {[[[$iterm getInst] getMaster] isBlock] ? [continue] : $iterm}
   }]
   if {[llength $cell_loads] == 0} {
-    insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R
     incr slice_only_inputs
+    insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R \
+      -buffer_name input_buffer$slice_only_inputs -net_name input_net$slice_only_inputs
   }
 }
 puts "port buffers: $slice_only_inputs inputs that reach only slices"
@@ -49,6 +50,9 @@ repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_R/H
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# buffers from repair join the supplies
+global_connect
 
 write_db $build/3_place.odb
 source $::env(TOP_FLOW)/report.tcl

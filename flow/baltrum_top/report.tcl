@@ -1,5 +1,18 @@
 estimate_parasitics -placement
 
+# every cell on both supplies
+set floating 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr floating
+    }
+  }
+}
+if {$floating > 0} {
+  error "$floating supply pins are not connected"
+}
+
 # cells and area
 set cells 0
 set cell_area 0.0

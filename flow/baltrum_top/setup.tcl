@@ -3,9 +3,6 @@ set macros {}
 source flow/lib/platform.tcl
 read_lef $::env(SLICE_LEF)
 
-proc um {value} { return [expr {$value / double([[[ord::get_db] getTech] getDbUnitsPerMicron])}] }
-proc dbu {value} { return [expr {round($value * [[[ord::get_db] getTech] getDbUnitsPerMicron])}] }
-
 # the slice's timing view exists once the slice has been placed
 set slice_lib [expr {$corner eq "FF" ? "SLICE_LIB_FAST" : "SLICE_LIB"}]
 set slice_timed 0

@@ -18,11 +18,13 @@ read_slang --ignore-assertions --top baltrum_slice rtl/common/baltrum_pkg.sv rtl
   {*}[lsort [glob rtl/slice/*.sv]]
 blackbox baltrum_slice
 
-# clock_gate is read as its cell-level replacement, so the RTL model only serves simulation
-read_verilog flow/lib/clock_gate.v
+# clock_gate is elaborated as a black box and replaced by its cell-level version, so the RTL model
+# only serves simulation
+read_verilog -lib flow/lib/clock_gate.v
 read_slang --ignore-assertions --top baltrum_top rtl/common/baltrum_pkg.sv rtl/common/reset_synchronizer.sv \
   {*}[lsort [glob rtl/top/*.sv]]
 hierarchy -check -top baltrum_top
+techmap -map flow/lib/clock_gate.v
 
 synth -top baltrum_top -flatten -run :fine
 opt -purge

@@ -5,7 +5,7 @@ module clock_gate (
   output gated_clk
 );
 
-  ICGx2_ASAP7_75t_L cell (
+  ICGx2_ASAP7_75t_L _TECHMAP_REPLACE_ (
     .CLK(clk),
     .ENA(enable),
     .SE(test_enable),

@@ -6,14 +6,6 @@ read_verilog $build/1_synth.v
 link_design $design
 set block [ord::get_db_block]
 
-proc um {dbu} {
-  return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
-}
-
-proc dbu {um} {
-  return [expr {round($um * [[ord::get_db_block] getDbUnitsPerMicron])}]
-}
-
 # scan flops go in ahead of sizing, so the outline counts their area
 source flow/lib/scan_replace.tcl
 

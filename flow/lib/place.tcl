@@ -6,10 +6,6 @@ read_db $build/2_floorplan.odb
 set block [ord::get_db_block]
 source flow/lib/rc.tcl
 
-proc um {dbu} {
-  return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
-}
-
 # scan_en stays free in the flow, so that shift paths are timed and repaired too
 set ::scan_enable_free 1
 read_sdc $sdc_files(func)
@@ -32,6 +28,7 @@ repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_R/H
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+global_connect
 
 estimate_parasitics -placement
 write_db $build/3_place.odb

@@ -24,3 +24,11 @@ foreach vt {RVT LVT SLVT} {
 foreach macro $macros {
   read_liberty $libdir/$macro.lib
 }
+
+proc um {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {um} {
+  return [expr {round($um * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}

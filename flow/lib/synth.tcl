@@ -16,19 +16,47 @@ foreach group {AO_RVT_SS_nldm_211120 INVBUF_RVT_SS_nldm_220122 OA_RVT_SS_nldm_21
 set seq_lib $libdir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 read_liberty -lib $seq_lib
 foreach macro $macros {
-  read_liberty -lib $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/$macro.lib
+  read_liberty -lib $libdir/$macro.lib
 }
 
 # design
-# clock_gate is read as its cell-level replacement, so the RTL model only serves simulation
+# clock_gate is elaborated as a black box and replaced by its cell-level version, so the RTL model
+# only serves simulation
 set rtl [lsearch -all -inline -not -glob $rtl_files */clock_gate.sv]
 read_verilog -lib flow/lib/clock_gate.v
 read_slang --top $design {*}$rtl
 hierarchy -check -top $design
 chformal -remove
+techmap -map flow/lib/clock_gate.v
 
 # generic synthesis
-synth -top $design -flatten -noabc
+# the coarse steps are spelled out to leave out opt_mem_priority, which ran for more than
+# eight minutes on the slice's register arrays
+synth -top $design -flatten -run :coarse
+yosys proc
+flatten
+opt_expr
+opt_clean
+check
+opt -nodffe -nosdff
+opt
+wreduce
+peepopt
+opt_clean
+alumacc
+share
+opt
+opt_mem
+opt_mem_feedback
+memory_bmux2rom
+memory_dff
+opt_clean
+memory_share
+opt_mem_widen
+opt_clean
+memory_collect
+opt_clean
+synth -top $design -flatten -noabc -nofsm -run fine:
 opt -purge
 yosys rename -wire -suffix _reg {t:$_*DFF*}
 
@@ -39,7 +67,10 @@ clockgate -pos ICGx1_ASAP7_75t_L ENA:CLK:GCLK -tie_lo SE -min_net_size 4
 dfflibmap -liberty $seq_lib -dont_use DFFHQx4_ASAP7_75t_L -dont_use DFFLQx4_ASAP7_75t_L -dont_use DFFASRHQNx1_ASAP7_75t_L
 opt -purge
 
-abc -D 1250 -script flow/lib/abc_delay.script {*}$abc_libs -dont_use *x1p*_ASAP7* -dont_use *xp*_ASAP7* -dont_use SDF* -dont_use ICG* -dont_use FAx1* -dont_use HAxp5*
+# mapping
+# abc's default script recovered area by turning the merge unit's 64-bit adder into a ripple chain
+# (2.5 ns), so a delay-oriented script is given instead
+abc -D $clock_period_ps -script flow/lib/abc_delay.script {*}$abc_libs -dont_use *x1p*_ASAP7* -dont_use *xp*_ASAP7* -dont_use SDF* -dont_use ICG* -dont_use FAx1* -dont_use HAxp5*
 opt_clean -purge
 
 # netlist clean-up

@@ -26,7 +26,6 @@ package baltrum_inflight_pkg;
     logic closed;
     logic held;
     logic successor;
-    logic has_waiter;
     logic [2:0] merge_class;
   } entry_state_t;
 
@@ -49,12 +48,6 @@ package baltrum_inflight_pkg;
     COMPLETE_REOPEN,
     COMPLETE_HOLD
   } completion_t;
-
-  typedef enum logic [1:0] {
-    WAIT_ENTRY,
-    WAIT_SET,
-    WAIT_NONE
-  } wait_kind_t;
 
   // vault queue entry, also the dispatch payload
   typedef struct packed {
@@ -106,7 +99,6 @@ package baltrum_inflight_pkg;
         next.closed = 1'b0;
         next.held = 1'b0;
         next.successor = 1'b0;
-        next.has_waiter = 1'b0;
         next.merge_class = merge_class;
       end
       ACTION_TAKEOVER: begin
@@ -118,9 +110,6 @@ package baltrum_inflight_pkg;
       ACTION_SUCCESSOR_FIRST: begin
         next.successor = 1'b1;
       end
-      ACTION_WAIT: begin
-        next.has_waiter = 1'b1;
-      end
       default: begin
       end
     endcase
@@ -128,7 +117,7 @@ package baltrum_inflight_pkg;
   endfunction
 
   // effect of a completion on its entry, applied after the issue decision of the same cycle
-  function automatic entry_state_t apply_completion(input entry_state_t state, input completion_t completion, input logic others_waiting);
+  function automatic entry_state_t apply_completion(input entry_state_t state, input completion_t completion);
     entry_state_t next;
     next = state;
     case (completion)
@@ -144,7 +133,6 @@ package baltrum_inflight_pkg;
         next.closed = 1'b1;
         next.held = 1'b1;
         next.successor = 1'b0;
-        next.has_waiter = others_waiting;
       end
       default: begin
       end

@@ -95,8 +95,9 @@ module baltrum_slice
   logic [ADDRESS_TAG_WIDTH-1:0] lookup_tag;
   logic [SET_INDEX_WIDTH-1:0] lookup_set;
   logic [SLOT_WIDTH-1:0] lookup_slot;
-  entry_state_t lookup_state [WAYS];
+  entry_state_t [WAYS-1:0] lookup_state;
   logic park_hit;
+  logic [WAYS-1:0] waiter_ahead;
   logic dispatch_pending;
   logic dispatch_pending_sram;
   logic decision_valid;
@@ -135,6 +136,7 @@ module baltrum_slice
     .lookup_slot(lookup_slot),
     .lookup_state(lookup_state),
     .park_hit(park_hit),
+    .waiter_ahead(waiter_ahead),
     .dispatch_pending(dispatch_pending),
     .dispatch_pending_sram(dispatch_pending_sram),
     .decision_valid(decision_valid),
@@ -159,7 +161,7 @@ module baltrum_slice
   logic [1:0] completion_vault;
   logic [ADDRESS_TAG_WIDTH-1:0] completion_tag;
   logic [OPCODE_WIDTH-1:0] completion_opcode;
-  logic others_waiting;
+  logic waiter_exists;
   logic closing_valid;
   logic [ENTRY_WIDTH-1:0] closing_entry;
 
@@ -182,7 +184,7 @@ module baltrum_slice
     .completion_vault(completion_vault),
     .completion_tag(completion_tag),
     .completion_opcode(completion_opcode),
-    .others_waiting(others_waiting),
+    .waiter_exists(waiter_exists),
     .closing_valid(closing_valid),
     .closing_entry(closing_entry),
     .busy(table_busy)
@@ -211,6 +213,7 @@ module baltrum_slice
     .lookup_set(lookup_set),
     .lookup_slot(lookup_slot),
     .park_hit(park_hit),
+    .waiter_ahead(waiter_ahead),
     .decision_valid(decision_valid),
     .decision_action(decision_action),
     .decision_request(decision_request),
@@ -220,7 +223,7 @@ module baltrum_slice
     .decision_takeover(decision_takeover),
     .completion_action(completion_action),
     .completion_entry(completion_entry),
-    .others_waiting(others_waiting),
+    .waiter_exists(waiter_exists),
     .busy(replay_busy)
   );
 

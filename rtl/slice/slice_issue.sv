@@ -27,8 +27,9 @@ module slice_issue
   output logic [ADDRESS_TAG_WIDTH-1:0] lookup_tag,
   output logic [SET_INDEX_WIDTH-1:0] lookup_set,
   output logic [SLOT_WIDTH-1:0] lookup_slot,
-  input  entry_state_t lookup_state [WAYS],
+  input  entry_state_t [WAYS-1:0] lookup_state,
   input  logic park_hit,
+  input  logic [WAYS-1:0] waiter_ahead,
   input  logic dispatch_pending,
   input  logic dispatch_pending_sram,
   output logic decision_valid,
@@ -136,6 +137,7 @@ module slice_issue
 
   // four-way compare
   logic [WAYS-1:0] hit;
+  logic [WAYS-1:0] way_valid;
   logic hit_any;
   logic [1:0] hit_way;
   entry_state_t hit_state;
@@ -143,25 +145,28 @@ module slice_issue
   logic [1:0] free_way;
 
   always_comb begin
+    entry_state_t way_state;
     hit_way = 2'd0;
     hit_state = '0;
     for (int way = 0; way < WAYS; way++) begin
-      hit[way] = lookup_state[way].valid && (set_tags[way] == compare_request.tag);
+      way_state = lookup_state[way];
+      way_valid[way] = way_state.valid;
+      hit[way] = way_valid[way] && (set_tags[way] == compare_request.tag);
       if (hit[way]) begin
         hit_way = hit_way | 2'(way);
-        hit_state = hit_state | lookup_state[way];
+        hit_state = hit_state | way_state;
       end
     end
     free_way = 2'd0;
     for (int way = WAYS - 1; way >= 0; way--) begin
-      if (!lookup_state[way].valid) begin
+      if (!way_valid[way]) begin
         free_way = 2'(way);
       end
     end
   end
 
   assign hit_any = (hit != '0);
-  assign set_full = lookup_state[0].valid && lookup_state[1].valid && lookup_state[2].valid && lookup_state[3].valid;
+  assign set_full = (way_valid == '1);
 
   // decision
   logic mergeable;
@@ -170,7 +175,9 @@ module slice_issue
   logic room;
   action_t action;
 
-  assign mergeable = merge_enable && is_posted(compare_request.opcode) && (hit_state.merge_class == merge_class_of(compare_request.opcode)) && !hit_state.has_waiter;
+  // A posted atomic never merges past an older request waiting on the entry,
+  // nor past an older parked request to the word that has not replayed yet.
+  assign mergeable = merge_enable && is_posted(compare_request.opcode) && (hit_state.merge_class == merge_class_of(compare_request.opcode)) && ((waiter_ahead & hit) == '0) && !park_hit;
 
   // A merge one or two requests behind a write to its entry takes the old
   // value from the forwarding registers, so it needs no read.
@@ -190,21 +197,41 @@ module slice_issue
           if (!compare_takeover) begin
             action = ACTION_WAIT;
           end else begin
-            action = room ? ACTION_TAKEOVER : ACTION_NO_ROOM;
+            if (room) begin
+              action = ACTION_TAKEOVER;
+            end else begin
+              action = ACTION_NO_ROOM;
+            end
           end
         end else if (!mergeable) begin
           action = ACTION_WAIT;
         end else if (!hit_state.closed) begin
-          action = read_conflict ? ACTION_BOUNCE : ACTION_MERGE;
+          if (read_conflict) begin
+            action = ACTION_BOUNCE;
+          end else begin
+            action = ACTION_MERGE;
+          end
         end else if (!hit_state.successor) begin
-          action = room ? ACTION_SUCCESSOR_FIRST : ACTION_NO_ROOM;
+          if (room) begin
+            action = ACTION_SUCCESSOR_FIRST;
+          end else begin
+            action = ACTION_NO_ROOM;
+          end
         end else begin
-          action = read_conflict ? ACTION_BOUNCE : ACTION_SUCCESSOR_MERGE;
+          if (read_conflict) begin
+            action = ACTION_BOUNCE;
+          end else begin
+            action = ACTION_SUCCESSOR_MERGE;
+          end
         end
       end else if (park_hit || set_full) begin
         action = ACTION_PARK;
       end else begin
-        action = room ? ACTION_ALLOCATE : ACTION_NO_ROOM;
+        if (room) begin
+          action = ACTION_ALLOCATE;
+        end else begin
+          action = ACTION_NO_ROOM;
+        end
       end
     end
   end

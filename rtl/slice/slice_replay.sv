@@ -24,6 +24,7 @@ module slice_replay
   input  logic [SET_INDEX_WIDTH-1:0] lookup_set,
   input  logic [SLOT_WIDTH-1:0] lookup_slot,
   output logic park_hit,
+  output logic [WAYS-1:0] waiter_ahead,
   input  logic decision_valid,
   input  action_t decision_action,
   input  request_t decision_request,
@@ -33,7 +34,7 @@ module slice_replay
   input  logic decision_takeover,
   input  completion_t completion_action,
   input  logic [ENTRY_WIDTH-1:0] completion_entry,
-  output logic others_waiting,
+  output logic waiter_exists,
   output logic busy
 );
 
@@ -41,9 +42,13 @@ module slice_replay
   logic [DEPTH-1:0] in_flight;
   logic [DEPTH-1:0] ready;
   logic [DEPTH-1:0] takeover;
-  wait_kind_t kind [DEPTH];
+  logic [DEPTH-1:0] waits_on_entry;
+  logic [DEPTH-1:0] parked_slot;
   logic [ENTRY_WIDTH-1:0] entry [DEPTH];
   request_t request [DEPTH];
+  logic [1:0] slot_vault [DEPTH];
+  logic [ADDRESS_TAG_WIDTH-1:0] slot_tag [DEPTH];
+  logic [SET_INDEX_WIDTH-1:0] slot_set [DEPTH];
 
   // older[i][j]: slot i holds an older request than slot j
   logic [DEPTH-1:0] older [DEPTH];
@@ -63,7 +68,7 @@ module slice_replay
 
   always_comb begin
     for (int k = 0; k < DEPTH; k++) begin
-      eligible[k] = slot_valid[k] && !in_flight[k] && ready[k] && vault_room[request[k].vault];
+      eligible[k] = slot_valid[k] && !in_flight[k] && ready[k] && vault_room[slot_vault[k]];
     end
     for (int k = 0; k < DEPTH; k++) begin
       select[k] = eligible[k] && ((eligible & younger_than[k]) == '0);
@@ -80,7 +85,7 @@ module slice_replay
         candidate_request = candidate_request | request[k];
         candidate_slot = candidate_slot | SLOT_WIDTH'(k);
         candidate_takeover = candidate_takeover | takeover[k];
-        candidate_parked = candidate_parked | (kind[k] == WAIT_SET);
+        candidate_parked = candidate_parked | parked_slot[k];
       end
     end
   end
@@ -99,6 +104,17 @@ module slice_replay
 
   assign new_slot_valid = (slot_valid != '1);
 
+  // slots ahead of the request in the compare, taken from the age at its issue
+  logic [DEPTH-1:0] ahead_of_lookup;
+  logic decision_ahead_of_lookup;
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < DEPTH; k++) begin
+      ahead_of_lookup[k] <= issue_from_replay ? older[k][issue_slot] : slot_valid[k];
+    end
+    decision_ahead_of_lookup <= !issue_from_replay || older[lookup_slot][issue_slot];
+  end
+
   // parked requests ahead of the looked-up one
   logic [DEPTH-1:0] parked;
   logic [DEPTH-1:0] park_match;
@@ -106,37 +122,52 @@ module slice_replay
 
   always_comb begin
     for (int k = 0; k < DEPTH; k++) begin
-      parked[k] = slot_valid[k] && !in_flight[k] && (kind[k] == WAIT_SET);
-      park_match[k] = parked[k] && (request[k].tag == lookup_tag) && (request[k].set == lookup_set) && older[k][lookup_slot];
+      parked[k] = slot_valid[k] && !in_flight[k] && parked_slot[k];
+      park_match[k] = parked[k] && (slot_tag[k] == lookup_tag) && (slot_set[k] == lookup_set) && ahead_of_lookup[k];
     end
   end
 
-  assign decision_park_match = decision_valid && ((decision_action == ACTION_PARK) || (decision_action == ACTION_NO_ROOM)) && (decision_request.tag == lookup_tag) && (decision_request.set == lookup_set) && older[decision_slot][lookup_slot];
+  assign decision_park_match = decision_valid && ((decision_action == ACTION_PARK) || (decision_action == ACTION_NO_ROOM)) && (decision_request.tag == lookup_tag) && (decision_request.set == lookup_set) && decision_ahead_of_lookup;
   assign park_hit = lookup_valid && ((park_match != '0) || decision_park_match);
 
-  // a held entry wakes its oldest waiter, which takes the entry over
-  logic [DEPTH-1:0] hold_candidates;
-  logic [DEPTH-1:0] hold_oldest;
-  logic decision_waits_on_hold;
-
-  assign decision_waits_on_hold = decision_valid && (decision_action == ACTION_WAIT) && (decision_entry == completion_entry);
+  // waiters ahead of the looked-up request, by way of its set
+  logic [DEPTH-1:0] waiting;
 
   always_comb begin
-    hold_candidates = '0;
-    if (completion_action == COMPLETE_HOLD) begin
+    for (int k = 0; k < DEPTH; k++) begin
+      waiting[k] = slot_valid[k] && !in_flight[k] && waits_on_entry[k];
+    end
+    for (int way = 0; way < WAYS; way++) begin
+      waiter_ahead[way] = decision_valid && (decision_action == ACTION_WAIT) && (decision_entry == {2'(way), lookup_set}) && decision_ahead_of_lookup;
       for (int k = 0; k < DEPTH; k++) begin
-        hold_candidates[k] = slot_valid[k] && !in_flight[k] && (kind[k] == WAIT_ENTRY) && (entry[k] == completion_entry);
-      end
-      if (decision_waits_on_hold) begin
-        hold_candidates[decision_slot] = 1'b1;
+        waiter_ahead[way] = waiter_ahead[way] || (waiting[k] && (entry[k] == {2'(way), lookup_set}) && ahead_of_lookup[k]);
       end
     end
+  end
+
+  // A held entry wakes all its waiters. The oldest takes the entry over and
+  // the others replay behind it in age order.
+  logic [DEPTH-1:0] completion_waiters;
+  logic [DEPTH-1:0] hold_candidates;
+  logic [DEPTH-1:0] hold_oldest;
+
+  always_comb begin
+    for (int k = 0; k < DEPTH; k++) begin
+      completion_waiters[k] = waiting[k] && (entry[k] == completion_entry);
+    end
+    if (decision_valid && (decision_action == ACTION_WAIT) && (decision_entry == completion_entry)) begin
+      completion_waiters[decision_slot] = 1'b1;
+    end
+  end
+
+  always_comb begin
+    hold_candidates = (completion_action == COMPLETE_HOLD) ? completion_waiters : '0;
     for (int k = 0; k < DEPTH; k++) begin
       hold_oldest[k] = hold_candidates[k] && ((hold_candidates & younger_than[k]) == '0);
     end
   end
 
-  assign others_waiting = ((hold_candidates & ~hold_oldest) != '0);
+  assign waiter_exists = (completion_waiters != '0);
 
   // a freed way, or a parked request that found its place, wakes the parked requests of that set
   logic set_free;
@@ -149,7 +180,7 @@ module slice_replay
 
   always_comb begin
     for (int k = 0; k < DEPTH; k++) begin
-      set_wake[k] = parked[k] && ((set_free && (request[k].set == completion_entry[SET_INDEX_WIDTH-1:0])) || (set_leave && (request[k].set == decision_request.set)));
+      set_wake[k] = parked[k] && ((set_free && (slot_set[k] == completion_entry[SET_INDEX_WIDTH-1:0])) || (set_leave && (slot_set[k] == decision_request.set)));
     end
   end
 
@@ -172,14 +203,14 @@ module slice_replay
         end else if (decision_valid && (decision_slot == SLOT_WIDTH'(k))) begin
           if (goes_to_replay(decision_action)) begin
             in_flight[k] <= 1'b0;
-            ready[k] <= (decision_action == ACTION_BOUNCE) || (decision_action == ACTION_NO_ROOM) || hold_oldest[k] || ((decision_action == ACTION_PARK) && decision_set_wake);
+            ready[k] <= (decision_action == ACTION_BOUNCE) || (decision_action == ACTION_NO_ROOM) || hold_candidates[k] || ((decision_action == ACTION_PARK) && decision_set_wake);
             takeover[k] <= hold_oldest[k] || ((decision_action == ACTION_NO_ROOM) && decision_takeover);
           end else begin
             slot_valid[k] <= 1'b0;
             in_flight[k] <= 1'b0;
           end
         end else begin
-          if (hold_oldest[k] || set_wake[k]) begin
+          if (hold_candidates[k] || set_wake[k]) begin
             ready[k] <= 1'b1;
           end
           if (hold_oldest[k]) begin
@@ -210,22 +241,23 @@ module slice_replay
 
     request_t stored_request;
     logic [ENTRY_WIDTH-1:0] stored_entry;
-    wait_kind_t stored_kind;
+    logic stored_waits_on_entry;
+    logic stored_parked;
 
     always_ff @(posedge slot_clock[k]) begin
       stored_request <= decision_request;
       stored_entry <= decision_entry;
-      case (decision_action)
-        ACTION_WAIT: stored_kind <= WAIT_ENTRY;
-        ACTION_PARK: stored_kind <= WAIT_SET;
-        ACTION_NO_ROOM: stored_kind <= WAIT_SET;
-        default: stored_kind <= WAIT_NONE;
-      endcase
+      stored_waits_on_entry <= (decision_action == ACTION_WAIT);
+      stored_parked <= (decision_action == ACTION_PARK) || (decision_action == ACTION_NO_ROOM);
     end
 
     assign request[k] = stored_request;
+    assign slot_vault[k] = stored_request.vault;
+    assign slot_tag[k] = stored_request.tag;
+    assign slot_set[k] = stored_request.set;
     assign entry[k] = stored_entry;
-    assign kind[k] = stored_kind;
+    assign waits_on_entry[k] = stored_waits_on_entry;
+    assign parked_slot[k] = stored_parked;
   end
 
   // age: a newly reserved slot is younger than every occupied one

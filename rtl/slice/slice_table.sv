@@ -5,7 +5,7 @@ module slice_table
   input  logic clk,
   input  logic reset_n,
   input  logic [SET_INDEX_WIDTH-1:0] lookup_set,
-  output entry_state_t lookup_state [WAYS],
+  output entry_state_t [WAYS-1:0] lookup_state,
   input  logic decision_valid,
   input  action_t decision_action,
   input  logic [ENTRY_WIDTH-1:0] decision_entry,
@@ -20,13 +20,27 @@ module slice_table
   output logic [1:0] completion_vault,
   output logic [ADDRESS_TAG_WIDTH-1:0] completion_tag,
   output logic [OPCODE_WIDTH-1:0] completion_opcode,
-  input  logic others_waiting,
+  input  logic waiter_exists,
   input  logic closing_valid,
   input  logic [ENTRY_WIDTH-1:0] closing_entry,
   output logic busy
 );
 
-  entry_state_t state [ENTRIES];
+  logic [ENTRIES-1:0] entry_valid;
+  logic [ENTRIES-1:0] entry_closed;
+  logic [ENTRIES-1:0] entry_held;
+  logic [ENTRIES-1:0] entry_successor;
+  logic [2:0] entry_class [ENTRIES];
+
+  function automatic entry_state_t state_of(input logic [ENTRY_WIDTH-1:0] index);
+    entry_state_t state;
+    state.valid = entry_valid[index];
+    state.closed = entry_closed[index];
+    state.held = entry_held[index];
+    state.successor = entry_successor[index];
+    state.merge_class = entry_class[index];
+    return state;
+  endfunction
 
   logic completion_valid;
   completion_t decided_action;
@@ -34,12 +48,12 @@ module slice_table
   // set read for the compare, with this cycle's decision and completion applied
   always_comb begin
     for (int way = 0; way < WAYS; way++) begin
-      lookup_state[way] = state[{2'(way), lookup_set}];
+      lookup_state[way] = state_of({2'(way), lookup_set});
       if (decision_valid && (decision_entry == {2'(way), lookup_set})) begin
         lookup_state[way] = apply_issue(lookup_state[way], decision_action, decision_class);
       end
       if ((completion_action != COMPLETE_NONE) && (completion_entry == {2'(way), lookup_set})) begin
-        lookup_state[way] = apply_completion(lookup_state[way], completion_action, 1'b1);
+        lookup_state[way] = apply_completion(lookup_state[way], completion_action);
       end
     end
   end
@@ -49,14 +63,12 @@ module slice_table
   completion_t complete_decision;
 
   always_comb begin
-    complete_state = state[complete_entry];
+    complete_state = state_of(complete_entry);
     if (decision_valid && (decision_entry == complete_entry)) begin
       complete_state = apply_issue(complete_state, decision_action, decision_class);
     end
     if (complete_state.successor) begin
       complete_decision = COMPLETE_REOPEN;
-    end else if (complete_state.has_waiter) begin
-      complete_decision = COMPLETE_HOLD;
     end else begin
       complete_decision = COMPLETE_FREE;
     end
@@ -82,18 +94,19 @@ module slice_table
     end
   end
 
-  // An issue decision of the same cycle was taken without this completion, so a
-  // free turns into a hold for a new waiter or a reopen for a new successor.
+  // An entry with a successor reopens. Otherwise it is held for its waiters,
+  // counted in this cycle so that a waiter decided in the same cycle is seen.
   always_comb begin
     completion_action = COMPLETE_NONE;
     if (completion_valid) begin
-      completion_action = decided_action;
-      if ((decided_action == COMPLETE_FREE) && decision_valid && (decision_entry == completion_entry)) begin
-        if (decision_action == ACTION_WAIT) begin
-          completion_action = COMPLETE_HOLD;
-        end else if (decision_action == ACTION_SUCCESSOR_FIRST) begin
-          completion_action = COMPLETE_REOPEN;
-        end
+      if (decided_action == COMPLETE_REOPEN) begin
+        completion_action = COMPLETE_REOPEN;
+      end else if (decision_valid && (decision_entry == completion_entry) && (decision_action == ACTION_SUCCESSOR_FIRST)) begin
+        completion_action = COMPLETE_REOPEN;
+      end else if (waiter_exists) begin
+        completion_action = COMPLETE_HOLD;
+      end else begin
+        completion_action = COMPLETE_FREE;
       end
     end
   end
@@ -124,7 +137,6 @@ module slice_table
   logic decision_allocates;
   logic decision_takes_over;
   logic decision_first_successor;
-  logic decision_waits;
   logic completion_frees;
   logic completion_reopens;
   logic completion_holds;
@@ -132,7 +144,6 @@ module slice_table
   assign decision_allocates = (decision_action == ACTION_ALLOCATE);
   assign decision_takes_over = (decision_action == ACTION_TAKEOVER);
   assign decision_first_successor = (decision_action == ACTION_SUCCESSOR_FIRST);
-  assign decision_waits = (decision_action == ACTION_WAIT);
   assign completion_frees = (completion_action == COMPLETE_FREE);
   assign completion_reopens = (completion_action == COMPLETE_REOPEN);
   assign completion_holds = (completion_action == COMPLETE_HOLD);
@@ -148,48 +159,36 @@ module slice_table
         completed = completion_set_hit[set] && completion_way_hit[way];
         starts = decided && (decision_allocates || decision_takes_over);
         if (!reset_n) begin
-          state[way * 64 + set].valid <= 1'b0;
+          entry_valid[way * 64 + set] <= 1'b0;
         end else if (decided && decision_allocates) begin
-          state[way * 64 + set].valid <= 1'b1;
+          entry_valid[way * 64 + set] <= 1'b1;
         end else if (completed && completion_frees) begin
-          state[way * 64 + set].valid <= 1'b0;
+          entry_valid[way * 64 + set] <= 1'b0;
         end
         if ((completed && completion_holds) || (closing_set_hit[set] && closing_way_hit[way])) begin
-          state[way * 64 + set].closed <= 1'b1;
+          entry_closed[way * 64 + set] <= 1'b1;
         end else if (starts || (completed && completion_reopens)) begin
-          state[way * 64 + set].closed <= 1'b0;
+          entry_closed[way * 64 + set] <= 1'b0;
         end
         if (completed && completion_holds) begin
-          state[way * 64 + set].held <= 1'b1;
+          entry_held[way * 64 + set] <= 1'b1;
         end else if (starts || (completed && completion_reopens)) begin
-          state[way * 64 + set].held <= 1'b0;
+          entry_held[way * 64 + set] <= 1'b0;
         end
         if (completed && (completion_reopens || completion_holds)) begin
-          state[way * 64 + set].successor <= 1'b0;
+          entry_successor[way * 64 + set] <= 1'b0;
         end else if (decided && decision_first_successor) begin
-          state[way * 64 + set].successor <= 1'b1;
+          entry_successor[way * 64 + set] <= 1'b1;
         end else if (starts) begin
-          state[way * 64 + set].successor <= 1'b0;
-        end
-        if (completed && completion_holds) begin
-          state[way * 64 + set].has_waiter <= others_waiting;
-        end else if (decided && decision_waits) begin
-          state[way * 64 + set].has_waiter <= 1'b1;
-        end else if (decided && decision_allocates) begin
-          state[way * 64 + set].has_waiter <= 1'b0;
+          entry_successor[way * 64 + set] <= 1'b0;
         end
         if (starts) begin
-          state[way * 64 + set].merge_class <= decision_class;
+          entry_class[way * 64 + set] <= decision_class;
         end
       end
     end
   end
 
-  always_comb begin
-    busy = completion_valid;
-    for (int index = 0; index < ENTRIES; index++) begin
-      busy = busy | state[index].valid;
-    end
-  end
+  assign busy = completion_valid || (entry_valid != '0);
 
 endmodule

@@ -233,74 +233,100 @@ module slice_vault
   assign tag_allocate = closing_valid;
 
   // dispatch: wait, operand read, link request register
-  logic [2:0] stage_valid;
-  vault_entry_t stage_data [3];
-  logic [1:0] stage_vault [3];
-  logic [CUBE_TAG_WIDTH-1:0] stage_cube_tag [3];
+  logic wait_valid;
+  logic read_valid;
+  logic send_valid;
+  vault_entry_t wait_data;
+  vault_entry_t read_data;
+  logic [ADDRESS_TAG_WIDTH-1:0] send_tag;
+  logic [ENTRY_WIDTH-1:0] send_entry;
+  logic [OPCODE_WIDTH-1:0] send_opcode;
+  logic send_bit2;
+  logic [1:0] wait_vault;
+  logic [1:0] read_vault;
+  logic [1:0] send_vault;
+  logic [CUBE_TAG_WIDTH-1:0] wait_cube_tag;
+  logic [CUBE_TAG_WIDTH-1:0] read_cube_tag;
+  logic [CUBE_TAG_WIDTH-1:0] send_cube_tag;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      stage_valid <= 3'b000;
+      wait_valid <= 1'b0;
+      read_valid <= 1'b0;
+      send_valid <= 1'b0;
     end else begin
-      stage_valid <= {stage_valid[1:0], closing_valid};
+      wait_valid <= closing_valid;
+      read_valid <= wait_valid;
+      send_valid <= read_valid;
     end
-    stage_data[0] <= granted;
-    stage_vault[0] <= grant_vault;
-    stage_cube_tag[0] <= next_cube_tag;
-    for (int stage = 1; stage < 3; stage++) begin
-      stage_data[stage] <= stage_data[stage - 1];
-      stage_vault[stage] <= stage_vault[stage - 1];
-      stage_cube_tag[stage] <= stage_cube_tag[stage - 1];
-    end
+    wait_data <= granted;
+    wait_vault <= grant_vault;
+    wait_cube_tag <= next_cube_tag;
+    read_data <= wait_data;
+    read_vault <= wait_vault;
+    read_cube_tag <= wait_cube_tag;
+    send_tag <= read_data.tag;
+    send_entry <= read_data.entry;
+    send_opcode <= read_data.opcode;
+    send_bit2 <= read_data.address_bit2;
+    send_vault <= read_vault;
+    send_cube_tag <= read_cube_tag;
   end
 
-  assign dispatch_pending = stage_valid[0];
-  assign dispatch_pending_sram = stage_data[0].entry[7];
-  assign dispatch_read_valid = stage_valid[1];
-  assign dispatch_read_entry = stage_data[1].entry;
-  assign dispatch_entry = stage_data[2].entry;
+  assign dispatch_pending = wait_valid;
+  assign dispatch_pending_sram = wait_data.entry[7];
+  assign dispatch_read_valid = read_valid;
+  assign dispatch_read_entry = read_data.entry;
+  assign dispatch_entry = send_entry;
 
   // cube tag map
   map_word_t map_word;
 
   always_comb begin
     map_word.zero = '0;
-    map_word.tag = stage_data[1].tag;
-    map_word.vault = stage_vault[1];
-    map_word.address_bit2 = stage_data[1].address_bit2;
-    map_word.opcode = stage_data[1].opcode;
-    map_word.entry = stage_data[1].entry;
-    map_word.port = stage_data[1].port;
-    map_word.host_tag = stage_data[1].host_tag;
+    map_word.tag = read_data.tag;
+    map_word.vault = read_vault;
+    map_word.address_bit2 = read_data.address_bit2;
+    map_word.opcode = read_data.opcode;
+    map_word.entry = read_data.entry;
+    map_word.port = read_data.port;
+    map_word.host_tag = read_data.host_tag;
   end
 
-  assign map_write = stage_valid[1];
-  assign map_address = stage_cube_tag[1];
+  assign map_write = read_valid;
+  assign map_address = read_cube_tag;
   assign map_data = map_word;
 
   // link request register
   logic [OPCODE_WIDTH-1:0] link_opcode;
   logic link_bit2;
 
-  assign link_opcode = is_reserved(stage_data[2].opcode) ? OP_READ : stage_data[2].opcode;
-  assign link_bit2 = stage_data[2].address_bit2 && (stage_data[2].opcode == OP_CAS32);
+  always_comb begin
+    if (is_reserved(send_opcode)) begin
+      link_opcode = OP_READ;
+    end else begin
+      link_opcode = send_opcode;
+    end
+  end
+
+  assign link_bit2 = send_bit2 && (send_opcode == OP_CAS32);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       link_req_valid <= 1'b0;
     end else begin
-      link_req_valid <= stage_valid[2];
+      link_req_valid <= send_valid;
     end
     link_req_data <= '0;
     link_req_data[REQ_OPERAND_LSB +: OPERAND_WIDTH] <= dispatch_operand;
-    link_req_data[REQ_ADDRESS_LSB +: ADDRESS_WIDTH] <= {stage_data[2].tag, stage_data[2].entry[5:0], link_bit2, 2'b00};
+    link_req_data[REQ_ADDRESS_LSB +: ADDRESS_WIDTH] <= {send_tag, send_entry[5:0], link_bit2, 2'b00};
     link_req_data[REQ_OPCODE_LSB +: OPCODE_WIDTH] <= link_opcode;
-    link_req_data[LINK_TAG_LSB +: CUBE_TAG_WIDTH] <= stage_cube_tag[2];
-    link_req_data[LINK_VAULT_LSB +: 2] <= stage_vault[2];
+    link_req_data[LINK_TAG_LSB +: CUBE_TAG_WIDTH] <= send_cube_tag;
+    link_req_data[LINK_VAULT_LSB +: 2] <= send_vault;
   end
 
   always_comb begin
-    busy = (stage_valid != 3'b000) || link_req_valid;
+    busy = wait_valid || read_valid || send_valid || link_req_valid;
     for (int vault = 0; vault < VAULTS; vault++) begin
       busy = busy || (room_count[vault] != 4'd0) || (credits[vault] != 4'(LINK_CREDITS));
     end

@@ -59,9 +59,19 @@ module clock_reset (
   localparam logic [2:0] HOLD_CYCLES = 3'd4;
 
   logic       gate_terms;
+  logic       work_pending;
   logic [2:0] hold;
 
-  assign gate_terms = host_pending || hub_active || (|slice_busy) || config_pending || !all_done;
+  // terms from the gated branch are registered once on the always-on clock, because they only rise while the clock runs and the hold covers the extra cycle
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      work_pending <= 1'b0;
+    end else begin
+      work_pending <= hub_active || (|slice_busy);
+    end
+  end
+
+  assign gate_terms = host_pending || work_pending || config_pending || !all_done;
 
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin

@@ -43,10 +43,13 @@ module response_xbar
 
   for (genvar port = 0; port < HOST_PORTS; port++) begin : host_lane
     logic [7:0]              requests;
-    logic [2:0]              pointer;
-    logic [2:0]              chosen;
-    logic                    found;
+    logic [7:0]              priority_mask;
+    logic [7:0]              masked;
+    logic [7:0]              masked_below;
+    logic [7:0]              requests_below;
     logic [7:0]              grants;
+    logic [7:0]              granted_below;
+    logic                    found;
     logic [STORED_WIDTH-1:0] selected;
     logic [STORED_WIDTH-1:0] response;
 
@@ -54,18 +57,21 @@ module response_xbar
       assign requests[slice] = buffer_valid[slice] && (buffer_port[slice] == 2'(port));
     end
 
-    always_comb begin
-      found = 1'b0;
-      chosen = pointer;
-      for (int offset = SLICES - 1; offset >= 0; offset--) begin
-        if (requests[pointer + 3'(offset)]) begin
-          found = 1'b1;
-          chosen = pointer + 3'(offset);
-        end
-      end
+    // round robin as a priority mask: the lowest request at or above the mask wins, else the lowest request
+    assign masked = requests & priority_mask;
+
+    assign masked_below[0] = 1'b0;
+    assign requests_below[0] = 1'b0;
+    assign granted_below[0] = 1'b0;
+
+    for (genvar slice = 1; slice < SLICES; slice++) begin : below
+      assign masked_below[slice] = masked_below[slice - 1] || masked[slice - 1];
+      assign requests_below[slice] = requests_below[slice - 1] || requests[slice - 1];
+      assign granted_below[slice] = granted_below[slice - 1] || grants[slice - 1];
     end
 
-    assign grants = {7'b0000000, found} << chosen;
+    assign grants = (|masked) ? (masked & ~masked_below) : (requests & ~requests_below);
+    assign found = |requests;
     assign host_grants[port] = grants;
 
     always_comb begin
@@ -80,11 +86,11 @@ module response_xbar
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         host_rsp_valid[port] <= 1'b0;
-        pointer <= 3'd0;
+        priority_mask <= 8'hFF;
       end else if (host_load[port]) begin
         host_rsp_valid[port] <= found;
         if (found) begin
-          pointer <= chosen + 3'd1;
+          priority_mask <= granted_below;
         end
       end
     end

@@ -191,7 +191,7 @@ module cube_link_model (
   // one response a cycle, from a random vault with one ready
   task automatic send_response();
     int ready [$];
-    int vault;
+    logic [1:0] vault;
     response_t response;
     for (int index = 0; index < VAULTS; index++) begin
       if (responses[index].size() > 0) begin
@@ -201,7 +201,7 @@ module cube_link_model (
     if (ready.size() == 0) begin
       return;
     end
-    vault = ready[$urandom_range(ready.size() - 1)];
+    vault = 2'(ready[$urandom_range(ready.size() - 1)]);
     response = responses[vault].pop_front();
     tag_busy[response.cube_tag] = 1'b0;
     link_rsp_valid <= 1'b1;

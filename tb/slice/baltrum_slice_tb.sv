@@ -13,6 +13,7 @@ module baltrum_slice_tb;
   localparam int LANE_TO_LINK_CYCLES = 8;
   localparam int BUSY_FALL_CYCLES = 16;
   localparam int RESET_DONE_CYCLES = 16;
+  localparam int RESET_CYCLES = 5;
   localparam int RESET_QUIET_CYCLES = 3;
   localparam int DRAIN_CYCLES = 20000;
 
@@ -675,11 +676,11 @@ module baltrum_slice_tb;
     end
   endtask
 
-  // reset of the link controller and then the slice, as the top pipelines it
   // rst_n reaches the link controller at once and the slice port two edges
   // later, through the synchronizer and the spine register, and is released
   // at the slice three edges after the controller
   task automatic apply_reset(input int length);
+    int waited;
     monitoring = 1'b0;
     reset_done_low = 1'b0;
     req_valid <= 2'b00;
@@ -698,8 +699,13 @@ module baltrum_slice_tb;
         monitoring = 1'b1;
       end
     join
-    while (!reset_done_seen) begin
-      @(posedge clk);
+
+    // return at the falling edge in the first cycle of reset_done, so the
+    // caller's first request is sampled at the next rising edge
+    waited = 0;
+    while (!(reset_done_low && reset_done === 1'b1) && waited < RESET_DONE_CYCLES + 8) begin
+      @(negedge clk);
+      waited++;
     end
   endtask
 
@@ -1090,6 +1096,23 @@ module baltrum_slice_tb;
       join
       drain();
     end
+
+    // merges with gaps of up to three cycles against dispatch
+    for (int offset = 0; offset < 12; offset++) begin
+      address = any_address(offset % 4);
+      hold_vault(offset % 4);
+      fork
+        for (int index = 0; index < 24; index++) begin
+          send(make(2 + offset % 5, address, random_word(), index % 4));
+          idle(int'($urandom_range(3)));
+        end
+        begin
+          idle(offset * 2);
+          link.vault_stall[offset % 4] = 1'b0;
+        end
+      join
+      drain();
+    end
   endtask
 
   task automatic test_ordering();
@@ -1149,6 +1172,26 @@ module baltrum_slice_tb;
         end
         begin
           idle(offset);
+          link.vault_stall[offset % 4] = 1'b0;
+        end
+      join
+      drain();
+    end
+
+    // completion of a dispatched entry against its first successor, swept
+    for (int offset = 0; offset < 16; offset++) begin
+      address = any_address(offset % 4);
+      link.vault_stall[offset % 4] = 1'b1;
+      send(make(1 + offset % 6, address, random_word(), 0));
+      idle(12);
+      fork
+        begin
+          idle(offset);
+          send(make(1 + offset % 6, address, random_word(), 1));
+          send(make(1 + offset % 6, address, random_word(), 2));
+        end
+        begin
+          idle(4);
           link.vault_stall[offset % 4] = 1'b0;
         end
       join
@@ -1423,7 +1466,7 @@ module baltrum_slice_tb;
   task automatic test_reset();
     logic [39:0] pool [16];
     int lengths [4];
-    lengths = '{2, 3, 5, 9};
+    lengths = '{RESET_CYCLES, RESET_CYCLES + 1, RESET_CYCLES + 3, RESET_CYCLES + 8};
     for (int index = 0; index < 16; index++) begin
       pool[index] = any_address(index % 4);
     end
@@ -1445,8 +1488,22 @@ module baltrum_slice_tb;
       drain();
     end
 
+    // reset with a cube request on the link in every cycle
+    for (int round = 0; round < 6; round++) begin
+      fork
+        for (int index = 0; index < 40; index++) begin
+          send(make(index % 2 ? 0 : 7, any_address(index % 4), random_word(), index % 4));
+        end
+        idle(14 + round);
+      join_any
+      disable fork;
+      apply_reset(RESET_CYCLES + round % 3);
+      send(make(0, pool[round], 0, 2));
+      drain();
+    end
+
     // reset while idle and a two-lane access after it
-    apply_reset(2);
+    apply_reset(RESET_CYCLES);
     send_pair(make(1, pool[0], random_word(), 0), make(0, pool[0], 0, 1));
     drain();
   endtask
@@ -1549,7 +1606,7 @@ module baltrum_slice_tb;
     link_rst_n = 1'b0;
     slice_rst_n = 1'b0;
     idle(2);
-    apply_reset(4);
+    apply_reset(RESET_CYCLES);
 
     case (test_name)
       "basic": test_basic();

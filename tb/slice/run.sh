@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# builds the slice bench with Verilator and runs every test once
 set -u
 cd "$(dirname "$0")/../.."
 

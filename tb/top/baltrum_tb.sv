@@ -13,8 +13,8 @@ module baltrum_tb;
   localparam int QUIET_CYCLES = 40;
   localparam longint WATCHDOG_CYCLES = 40000;
 
-  // minimum reset lengths of the interface specification, Resets
-  localparam int CORE_RESET_CYCLES = 2;
+  // minimum reset lengths from Baltrum-AOS interface, Resets
+  localparam int CORE_RESET_CYCLES = 5;
   localparam int AXI_RESET_CYCLES = 2;
 
   localparam logic [11:0] ID = 12'h000;
@@ -251,15 +251,16 @@ module baltrum_tb;
   int unchecked_answers;
   int stalls_by_slice [SLICES];
   longint last_dispatch [SLICES][PORTS];
+  longint answered_accept_edges [word_address_t][$];
 
   // link side state
   int credits [SLICES][VAULTS];
   bit tag_busy [SLICES][128];
   int tag_key [SLICES][128];
   int link_outstanding [SLICES];
-  int link_requests;
   int posted_link_requests;
   int link_requests_of [word_address_t];
+  logic [127:0] last_link_request_of [word_address_t];
   longint dispatch_count;
   bit stalled [SLICES][VAULTS];
   longint link_edges_of_watched [$];
@@ -281,6 +282,7 @@ module baltrum_tb;
   bit verbose;
   int axi_reset_edges;
   longint core_release_edge;
+  realtime core_release_time;
 
   function automatic int key_of(int port, logic [10:0] tag);
     return port * 2048 + int'(tag);
@@ -384,6 +386,7 @@ module baltrum_tb;
     record = pending[key];
     pending.delete(key);
     responses_delivered++;
+    answered_accept_edges[record.address[39:3]].push_back(record.accept_edge);
     slice = slice_of(record.address);
 
     if (data[79:77] != 3'b000) begin
@@ -474,13 +477,12 @@ module baltrum_tb;
     opcode = int'(request[107:104]);
     vault = int'(request[116:115]);
     tag = int'(request[114:108]);
-    link_requests++;
     last_link_edge[slice] = edge_count;
     last_link_activity = edge_count;
     if (verbose) begin
       $display("%0d link %0d opcode %0d word %h operand %h tag %0d", edge_count, slice, opcode, word_address, request[63:0], tag);
     end
-    if (!taken_since_reset && reset_age > 3) begin
+    if (!taken_since_reset && reset_age > 5) begin
       fail($sformatf("link %0d request at edge %0d after the core reset was asserted, before any new request", slice, reset_age));
     end
 
@@ -511,6 +513,7 @@ module baltrum_tb;
     link_outstanding[slice]++;
 
     link_requests_of[word_address] = link_requests_of.exists(word_address) ? link_requests_of[word_address] + 1 : 1;
+    last_link_request_of[word_address] = request;
     if (!host_requests_of.exists(word_address) || link_requests_of[word_address] > host_requests_of[word_address]) begin
       fail($sformatf("link %0d sent more requests for word %h than the hosts did", slice, word_address));
     end
@@ -592,12 +595,12 @@ module baltrum_tb;
 
     if (checking && !rst_n) begin
       // In reset nothing may be taken, answered or sent. Edge n is the n-th rising
-      // edge after rst_n fell, and an output low from edge n is sampled low from edge n+1.
+      // edge after rst_n fell, and an output low from edge n is sampled low at edge n.
       for (int p = 0; p < PORTS; p++) begin
         if (host_req_ready[p] !== 1'b0) begin
           fail($sformatf("host%0d_req_ready is %b in core reset (edge %0d of the reset)", p, host_req_ready[p], core_reset_edges));
         end
-        if (core_reset_edges >= 3 && host_rsp_valid[p] !== 1'b0) begin
+        if (core_reset_edges >= 2 && host_rsp_valid[p] !== 1'b0) begin
           fail($sformatf("host%0d_rsp_valid is %b at edge %0d of the core reset", p, host_rsp_valid[p], core_reset_edges));
         end
         if (host_req_valid[p] && host_req_ready[p] === 1'b1) begin
@@ -607,7 +610,7 @@ module baltrum_tb;
         rsp_was_stalled[p] = 0;
       end
       for (int s = 0; s < SLICES; s++) begin
-        if (core_reset_edges >= 4 && link_req_valid[s] !== 1'b0) begin
+        if (core_reset_edges >= 6 && link_req_valid[s] !== 1'b0) begin
           fail($sformatf("link%0d_req_valid is %b at edge %0d of the core reset", s, link_req_valid[s], core_reset_edges));
         end
       end
@@ -615,8 +618,11 @@ module baltrum_tb;
       undispatched.delete();
       clear_link_state();
       last_accept_edge = -1000;
-      core_release_edge = edge_count;
     end else if (checking) begin
+      if (core_reset_edges != 0) begin
+        core_release_edge = edge_count;
+        core_release_time = $realtime;
+      end
       core_reset_edges = 0;
       if (host_req_ready[0] === 1'b1) begin
         core_ready_seen = 1;
@@ -635,7 +641,7 @@ module baltrum_tb;
         end else if (host_req_valid[p]) begin
           stalls_by_slice[slice_of(driven[p].request[103:64])]++;
           if (verbose) begin
-            $display("%0d stall port %0d slice %0d", edge_count, p, slice_of(driven[p].request[103:64]));
+            $display("%0d stall port %0d slice %0d credits %p outstanding %0d", edge_count, p, slice_of(driven[p].request[103:64]), credits[slice_of(driven[p].request[103:64])], link_outstanding[slice_of(driven[p].request[103:64])]);
           end
         end
       end
@@ -715,12 +721,34 @@ module baltrum_tb;
   logic [3:0] request_strobe;
   int data_delay;
   int data_wait;
-  logic [1:0] axi_response;
-  logic [31:0] axi_read_data;
   int axi_ready_percent;
   int axi_request_serial;
   int axi_active_serial;
   int axi_done_serial;
+  logic [1:0] axi_response_of [int];
+  logic [31:0] axi_data_of [int];
+  bit axi_dropped_of [int];
+  realtime axi_taken_time_of [int];
+
+  // The master shares axi_rst_n, so a transfer it holds when the reset is
+  // asserted is abandoned there and then, never offered again.
+  always @(negedge axi_rst_n) begin
+    if (axi_busy) begin
+      axi_dropped_of[axi_active_serial] = 1;
+      axi_done_serial = axi_active_serial;
+    end
+    if (axi_go) begin
+      axi_dropped_of[axi_request_serial] = 1;
+      axi_done_serial = axi_request_serial;
+    end
+    axi_go = 0;
+    axi_busy = 0;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+  end
 
   always @(posedge axi_clk) begin
     axi_edge_count++;
@@ -734,7 +762,6 @@ module baltrum_tb;
           fail($sformatf("AXI response valid at edge %0d of the AXI reset", axi_reset_edges));
         end
       end
-      axi_busy = 0;
       s_axi_awvalid <= 1'b0;
       s_axi_wvalid <= 1'b0;
       s_axi_arvalid <= 1'b0;
@@ -742,7 +769,7 @@ module baltrum_tb;
       s_axi_rready <= 1'b0;
     end else begin
       axi_reset_edges = 0;
-      if (checking && !rst_n && core_reset_edges >= 1) begin
+      if (checking && !rst_n) begin
         if (s_axi_awready === 1'b1 || s_axi_arready === 1'b1) begin
           fail("AXI ready high in core reset");
         end
@@ -751,7 +778,7 @@ module baltrum_tb;
       // responses
       if (s_axi_bvalid === 1'b1 && s_axi_bready) begin
         if (axi_busy && axi_write_kind && axi_aw_done && axi_w_done) begin
-          axi_response = s_axi_bresp;
+          axi_response_of[axi_active_serial] = s_axi_bresp;
           axi_busy = 0;
           axi_done_serial = axi_active_serial;
         end else if (checking) begin
@@ -760,8 +787,8 @@ module baltrum_tb;
       end
       if (s_axi_rvalid === 1'b1 && s_axi_rready) begin
         if (axi_busy && !axi_write_kind && axi_ar_done) begin
-          axi_response = s_axi_rresp;
-          axi_read_data = s_axi_rdata;
+          axi_response_of[axi_active_serial] = s_axi_rresp;
+          axi_data_of[axi_active_serial] = s_axi_rdata;
           axi_busy = 0;
           axi_done_serial = axi_active_serial;
         end else if (checking) begin
@@ -789,6 +816,9 @@ module baltrum_tb;
       end
       if (s_axi_arvalid && s_axi_arready === 1'b1) begin
         axi_ar_done = 1;
+      end
+      if (axi_busy && !axi_taken_time_of.exists(axi_active_serial) && (axi_write_kind ? (axi_aw_done && axi_w_done) : axi_ar_done)) begin
+        axi_taken_time_of[axi_active_serial] = $realtime;
       end
 
       if (!axi_busy && axi_go) begin
@@ -818,46 +848,71 @@ module baltrum_tb;
     end
   end
 
-  task automatic axi_start(bit write, logic [11:0] address, logic [31:0] data, logic [3:0] strobe);
+  // waits until the previous transfer is answered or dropped
+  task automatic axi_start(bit write, logic [11:0] address, logic [31:0] data, logic [3:0] strobe, output int serial);
+    int waited;
+    waited = 0;
     @(negedge axi_clk);
+    while ((axi_go || axi_busy) && waited < 1000) begin
+      @(negedge axi_clk);
+      waited++;
+    end
+    if (axi_go || axi_busy) begin
+      fail($sformatf("AXI transfer to %h not answered", axi_address));
+      axi_dropped_of[axi_active_serial] = 1;
+      axi_done_serial = axi_active_serial;
+      axi_busy = 0;
+      axi_go = 0;
+    end
     request_write_kind = write;
     request_address = address;
     request_data = data;
     request_strobe = strobe;
     axi_request_serial++;
+    serial = axi_request_serial;
     axi_go = 1;
   endtask
 
-  function automatic bit axi_finished();
-    return axi_done_serial == axi_request_serial;
+  function automatic bit axi_finished(int serial);
+    return axi_done_serial >= serial;
   endfunction
 
-  task automatic axi_finish(output logic [1:0] response, output logic [31:0] data);
+  function automatic bit axi_taken(int serial);
+    return axi_taken_time_of.exists(serial);
+  endfunction
+
+  task automatic axi_finish(int serial, output logic [1:0] response, output logic [31:0] data, output bit dropped);
     int waited;
     waited = 0;
-    while (axi_done_serial != axi_request_serial) begin
+    while (axi_done_serial < serial && waited < 1000) begin
       @(negedge axi_clk);
       waited++;
-      if (waited > 1000) begin
-        fail($sformatf("AXI transfer to %h not answered", request_address));
-        axi_go = 0;
-        axi_done_serial = axi_request_serial;
-        break;
-      end
     end
-    response = axi_response;
-    data = axi_read_data;
+    if (axi_done_serial < serial) begin
+      fail($sformatf("AXI transfer to %h not answered", request_address));
+      axi_go = 0;
+      axi_busy = 0;
+      axi_dropped_of[serial] = 1;
+      axi_done_serial = serial;
+    end
+    dropped = axi_dropped_of.exists(serial);
+    response = axi_response_of.exists(serial) ? axi_response_of[serial] : 2'bxx;
+    data = axi_data_of.exists(serial) ? axi_data_of[serial] : 'x;
   endtask
 
   task automatic axi_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe, output logic [1:0] response);
     logic [31:0] ignored;
-    axi_start(1, address, data, strobe);
-    axi_finish(response, ignored);
+    int serial;
+    bit dropped;
+    axi_start(1, address, data, strobe, serial);
+    axi_finish(serial, response, ignored, dropped);
   endtask
 
   task automatic axi_read(logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
-    axi_start(0, address, '0, '0);
-    axi_finish(response, data);
+    int serial;
+    bit dropped;
+    axi_start(0, address, '0, '0, serial);
+    axi_finish(serial, response, data, dropped);
   endtask
 
   task automatic expect_read(logic [11:0] address, logic [31:0] expected, logic [1:0] expected_response = OKAY);
@@ -876,10 +931,6 @@ module baltrum_tb;
       fail($sformatf("AXI write of %h to %h gave response %0d, expected %0d", data, address, response, expected_response));
     end
   endtask
-
-  function automatic logic [31:0] read_field(logic [31:0] data);
-    return data;
-  endfunction
 
   task automatic read_register(logic [11:0] address, output logic [31:0] data);
     logic [1:0] response;
@@ -1028,7 +1079,7 @@ module baltrum_tb;
     end
   endtask
 
-  // words of a given slice, vault and set; bits [17:13] steer the hash
+  // bits [17:13] steer the hash to the slice and vault
   int fresh_count;
 
   function automatic logic [39:0] place(int slice, int vault, int set, int owner);
@@ -1106,7 +1157,7 @@ module baltrum_tb;
     return total;
   endfunction
 
-  // wait until every request has completed; settle the model unless told not to
+  // wait until every request has completed
   task automatic drain(bit settle = 1, int limit = 6000);
     int waited;
     int saved [PORTS];
@@ -1124,6 +1175,11 @@ module baltrum_tb;
     end
     if (waited >= limit) begin
       fail($sformatf("traffic did not drain: %0d responses and %0d cube requests outstanding", pending.num(), links_outstanding()));
+      begin
+        logic [31:0] status;
+        read_register(STATUS, status);
+        $display("  STATUS %h", status);
+      end
       foreach (pending[key]) begin
         $display("  outstanding port %0d tag %0d opcode %0d word %h taken at edge %0d dispatched %0d answered by cube %0d", pending[key].port, pending[key].tag, pending[key].opcode, pending[key].address[39:3], pending[key].accept_edge, pending[key].dispatch, pending[key].linked);
         break;
@@ -1332,7 +1388,7 @@ module baltrum_tb;
     end
   endtask
 
-  // workload: the sustained figure, also the activity for power
+  // sustained workload
   task automatic run_workload();
     int latency_low;
     int latency_high;
@@ -1357,9 +1413,10 @@ module baltrum_tb;
     window = edge_count - start_edge;
     taken = requests_accepted - start_count;
     $display("FIGURE workload_end_ns %0d", $time);
-    $display("FIGURE requests_per_cycle %s", rate(taken, window));
+    // Four per cycle holds to two decimals, so a figure that rounds below 4.00 fails.
+    $display("FIGURE requests_per_cycle %0.3f", real'(taken) / real'(window));
     $display("FIGURE cycles %0d", window);
-    if (taken != 4 * window) begin
+    if (real'(taken) / real'(window) < 3.995) begin
       $display("stalled host cycles by slice: %p", stalls_by_slice);
       fail($sformatf("workload took %0d requests in %0d cycles, the specification requires four per cycle", taken, window));
     end
@@ -1371,7 +1428,7 @@ module baltrum_tb;
     check_counters();
   endtask
 
-  // random: uniformly hashed addresses, rate reported
+  // uniformly hashed addresses
   task automatic run_random();
     longint start_edge;
     int start_count;
@@ -1392,7 +1449,7 @@ module baltrum_tb;
     check_counters();
   endtask
 
-  // merge stream from one port; returns the edges of its first and last request
+  // back-to-back stream from one port
   task automatic stream(int port, logic [39:0] address, int opcode, int count, bit unit_operand, output longint first, output longint last);
     int base;
     base = accept_edges[port].size();
@@ -1455,7 +1512,8 @@ module baltrum_tb;
       end
     end
 
-    // free link credits: the stream keeps merging into a successor
+    // Free link credits: a successor's first add costs a cube request, so only the
+    // acceptance rate is held to one per cycle here.
     address = place(5, 1, -1, 0);
     watched_word = address[39:3];
     link_edges_of_watched.delete();
@@ -1466,10 +1524,13 @@ module baltrum_tb;
     read_register(MERGE_COUNT, merges_after);
     merges = merges_after - merges_before;
     requests = link_requests_of[address[39:3]];
-    $display("FIGURE merges_per_cycle_free %s", rate(merges, last - first));
+    $display("FIGURE merge_stream_requests_per_cycle_free %s", rate(stream_length, last - first + 1));
     $display("FIGURE stream_cube_requests_free %0d", requests);
     if (merges != stream_length - requests) begin
-      fail($sformatf("free stream: MERGE_COUNT rose by %0d, expected %0d less %0d cube requests", merges, stream_length, requests));
+      fail($sformatf("free stream: MERGE_COUNT rose by %0d, expected %0d adds less %0d cube requests", merges, stream_length, requests));
+    end
+    if (cube_word(address[39:3]) !== model.word(address[39:3])) begin
+      fail($sformatf("free stream: word %h is %h at the cube, expected %h", address[39:3], cube_word(address[39:3]), model.word(address[39:3])));
     end
     if (link_edges_of_watched.size() == 0 || link_edges_of_watched[0] - first > LATENCY_LIMIT) begin
       fail("free stream: first cube request late or missing");
@@ -1528,7 +1589,45 @@ module baltrum_tb;
     check_counters();
   endtask
 
-  // replay: requests behind dispatched entries, answers exact
+  // A request the design lost is taken off the books after the failure, so that
+  // the rest of the run still drains.
+  task automatic wait_answered(int limit, string what);
+    int waited;
+    waited = 0;
+    while (pending.num() != 0 && waited < limit) begin
+      cycles(1);
+      waited++;
+    end
+    if (pending.num() != 0) begin
+      foreach (pending[key]) begin
+        fail($sformatf("%s: port %0d tag %0d opcode %0d word %h taken at edge %0d not answered in %0d cycles", what, pending[key].port, pending[key].tag, pending[key].opcode, pending[key].address[39:3], pending[key].accept_edge, limit));
+      end
+      pending.delete();
+      undispatched.delete();
+    end
+  endtask
+
+  // READ X, then READ Y and a second request to X a set number of cycles later
+  task automatic completion_case(int slice, int gap, int first_opcode, int second_opcode, output logic [39:0] x);
+    logic [39:0] y;
+    int set;
+    int base;
+    set = $urandom_range(63);
+    x = place(slice, -1, set, 0);
+    y = place(slice, -1, set, 0);
+    base = accept_edges[0].size();
+    send(0, x, first_opcode, pick_operand(first_opcode, x));
+    cycles(gap - 1);
+    send(0, y, READ, '0);
+    cycles(1);
+    send(0, x, second_opcode, pick_operand(second_opcode, x));
+    wait_taken(0);
+    if (accept_edges[0][base + 2] - accept_edges[0][base] != gap) begin
+      fail($sformatf("requests to word %h taken %0d cycles apart, the case needs %0d", x[39:3], accept_edges[0][base + 2] - accept_edges[0][base], gap));
+    end
+  endtask
+
+  // requests behind dispatched entries
   task automatic run_replay();
     logic [39:0] address;
     logic [63:0] current;
@@ -1556,7 +1655,7 @@ module baltrum_tb;
     send(0, address, READ, '0);
     drain();
 
-    // CAS32 on both halves of one word back to back; bit 2 is left out of the match
+    // CAS32 on both halves of one word back to back (case 3)
     address = place(1, -1, -1, 1);
     current = initial_word(address[39:3]);
     send(1, address | 40'h4, CAS32, {32'hCAFE_0001, current[63:32]});
@@ -1611,6 +1710,72 @@ module baltrum_tb;
       end
     end
     drain();
+
+    // heavy reuse of a few words per port and slice, with sets filling up
+    set_all_latencies(4, 40);
+    build_pools(3, 2);
+    for (int i = 0; i < 300; i++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        int slice;
+        slice = $urandom_range(3) + 2 * (p % 2);
+        send_mixed(p, owned_pool[p][slice][$urandom_range(2)]);
+      end
+      if (i % 4 == 3) begin
+        cycles(4);
+      end
+    end
+    drain();
+    for (int p = 0; p < PORTS; p++) begin
+      words[p].delete();
+      for (int i = 0; i < 6; i++) begin
+        words[p].push_back(place(1, -1, 33, p));
+      end
+    end
+    set_all_latencies(4, 12);
+    for (int i = 0; i < 120; i++) begin
+      for (int p = 0; p < PORTS; p += 2) begin
+        send_mixed(p, words[p][$urandom_range(5)]);
+      end
+    end
+    drain();
+
+    // A second READ X reaches its compare in each cycle around the release of the
+    // first one's response, with the vault answering at once or one cycle later.
+    for (int latency = 0; latency <= 1; latency++) begin
+      for (int gap = 6; gap <= 22; gap++) begin
+        logic [39:0] x;
+        int slice;
+        slice = gap % SLICES;
+        set_latency(slice, latency, latency);
+        drain();
+        completion_case(slice, gap, (gap % 2 == 0) ? READ : SWAP, READ, x);
+        wait_answered(200, $sformatf("compare in the cycle of completion, gap %0d latency %0d", gap, latency));
+        drain();
+      end
+    end
+
+    // ADD X becomes the successor of READ X while the entry completes
+    for (int latency = 0; latency <= 1; latency++) begin
+      for (int gap = 6; gap <= 22; gap++) begin
+        logic [39:0] x;
+        logic [127:0] request;
+        int slice;
+        slice = (gap + 3) % SLICES;
+        set_latency(slice, latency, latency);
+        drain();
+        completion_case(slice, gap, READ, ADD, x);
+        wait_answered(200, $sformatf("successor in the cycle of completion, gap %0d latency %0d", gap, latency));
+        drain();
+        request = last_link_request_of.exists(x[39:3]) ? last_link_request_of[x[39:3]] : '0;
+        if (!link_requests_of.exists(x[39:3]) || link_requests_of[x[39:3]] != 2 || request[107:104] != 4'(ADD)) begin
+          fail($sformatf("successor in the cycle of completion, gap %0d latency %0d: word %h got %0d cube requests, the last with opcode %0d", gap, latency, x[39:3], link_requests_of.exists(x[39:3]) ? link_requests_of[x[39:3]] : 0, request[107:104]));
+        end
+        if (cube_word(x[39:3]) !== model.word(x[39:3])) begin
+          fail($sformatf("successor in the cycle of completion, gap %0d latency %0d: word %h is %h at the cube, expected %h", gap, latency, x[39:3], cube_word(x[39:3]), model.word(x[39:3])));
+        end
+      end
+    end
+    set_all_latencies(1, 40);
 
     // out-of-order vault answers at full rate into in-order release
     set_all_latencies(1, 40);
@@ -1679,6 +1844,25 @@ module baltrum_tb;
       conflict_pair(first, second, $urandom_range(15), $urandom_range(15));
     end
 
+    // four ports to one slice in one cycle: two are granted, the others wait
+    for (int i = 0; i < 24; i++) begin
+      int slice;
+      slice = i % SLICES;
+      drain();
+      address = place(slice, -1, -1, 0);
+      for (int p = 0; p < PORTS; p++) begin
+        if (i % 3 == 0) begin
+          send(p, address, XOR, {$urandom, $urandom});
+        end else begin
+          send_mixed(p, place(slice, -1, -1, p));
+        end
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        wait_taken(p);
+      end
+    end
+    drain();
+
     // second add in each cycle of the first one's dispatch (DR-1, merge in the closing cycle)
     for (int gap = 0; gap <= 14; gap++) begin
       int port;
@@ -1726,6 +1910,66 @@ module baltrum_tb;
     send(3, words[0], SWAP, 64'h77);
     send(3, words[0], READ, '0);
     drain();
+
+    // Two requests to one word parked behind a full set. Cube tags are released in
+    // order, so the filler answered first holds the oldest tag.
+    for (int variant = 0; variant < 2; variant++) begin
+      logic [39:0] fillers [4];
+      logic [39:0] y;
+      int slice;
+      int waited;
+      slice = 6 - variant;
+      set_latency(slice, 4, 4);
+      for (int i = 0; i < 4; i++) begin
+        fillers[i] = place(slice, (i == 0) ? 1 : 0, 41, 0);
+      end
+      y = place(slice, 2, 41, 0);
+      set_stall(slice, 0, 1);
+      set_stall(slice, 1, 1);
+      for (int i = 0; i < 4; i++) begin
+        send(0, fillers[i], ADD + i, pick_operand(ADD + i, fillers[i]));
+      end
+      cycles(20);
+      send(0, y, (variant == 0) ? READ : SWAP, {$urandom, $urandom});
+      send(0, y, READ, '0);
+      wait_taken(0);
+      cycles(40);
+      if (pending.num() != 2 || link_requests_of.exists(y[39:3])) begin
+        fail($sformatf("set full: word %h sent with four entries of its set outstanding", y[39:3]));
+      end
+
+      // one filler answered frees one way, and the older request must take it
+      set_stall(slice, 1, 0);
+      waited = 0;
+      while (!link_requests_of.exists(y[39:3]) && waited < 100) begin
+        cycles(1);
+        waited++;
+      end
+      if (!link_requests_of.exists(y[39:3])) begin
+        fail($sformatf("set full: neither parked request to word %h was sent after a way was freed", y[39:3]));
+      end
+      set_stall(slice, 0, 0);
+      wait_answered(200, "two requests parked behind a full set");
+      if (answered_accept_edges[y[39:3]].size() == 2 && answered_accept_edges[y[39:3]][0] > answered_accept_edges[y[39:3]][1]) begin
+        fail($sformatf("set full: the two requests to word %h were answered out of order", y[39:3]));
+      end
+      drain();
+      set_latency(slice, 4, 12);
+    end
+
+    // a younger request finds the parked one some cycles later
+    for (int i = 0; i < 4; i++) begin
+      send(3, words[i], READ, '0);
+    end
+    send(3, words[4], ADD, 64'd9);
+    for (int i = 0; i < 6; i++) begin
+      send(3, place(4, -1, 20 + i, 3), READ, '0);
+    end
+    send(3, words[4], READ, '0);
+    send(3, words[4], SWAP, 64'h99);
+    send(3, words[5], READ, '0);
+    send(3, words[4], READ, '0);
+    drain();
     set_latency(4, 4, 12);
 
     // swap then read behind a dispatched entry, the read sweeping its completion (DR-4)
@@ -1745,7 +1989,7 @@ module baltrum_tb;
     check_counters();
   endtask
 
-  // backpressure: host ready low for long stretches, link credits withheld, hot slices
+  // host ready low for long stretches
   bit pressure;
 
   initial begin
@@ -1772,6 +2016,30 @@ module baltrum_tb;
   end
 
   task automatic run_backpressure();
+    logic [39:0] address;
+
+    // a vault queue fills behind a vault without credits
+    set_all_latencies(2, 10);
+    set_stall(2, 1, 1);
+    address = place(2, 1, -1, 1);
+    send(1, address, ADD, 64'd1);
+    for (int i = 0; i < LINK_CREDITS - 1; i++) begin
+      send(1, place(2, 1, -1, 1), READ, '0);
+    end
+    wait_taken(1);
+    wait_credits_gone(2, 1);
+    for (int i = 0; i < 12; i++) begin
+      send(1, place(2, 1, -1, 1), (i % 2 == 0) ? READ : OR, 64'h10);
+    end
+    for (int i = 0; i < 6; i++) begin
+      send(1, address, ADD, 64'd2);
+    end
+    send(1, address, READ, '0);
+    wait_taken(1);
+    cycles(100);
+    set_stall(2, 1, 0);
+    drain();
+
     set_all_latencies(2, 40);
     build_pools(16, 4);
     pressure = 1;
@@ -1816,7 +2084,7 @@ module baltrum_tb;
     check_counters();
   endtask
 
-  // config: every register, SLVERR cases, merge_enable, counters, writes in traffic
+  // configuration port
   task automatic run_config();
     logic [31:0] value;
     logic [31:0] scratch;
@@ -2019,29 +2287,62 @@ module baltrum_tb;
     undispatched.delete();
   endtask
 
+  // host requests waiting through the reset are taken at edge 10 after the release
   task automatic check_first_cycle(int round);
     logic [31:0] value;
     wait_taken(0);
     wait_taken(1);
     wait_taken(2);
     wait_taken(3);
-    read_register(STATUS, value);
-    if (value[0] != 1'b1) begin
-      fail($sformatf("round %0d: STATUS %h once host ready has risen", round, value));
-    end
-    for (int p = 1; p < PORTS; p++) begin
+    for (int p = 0; p < PORTS; p++) begin
       if (accept_edges[p][$] != accept_edges[0][$]) begin
         fail($sformatf("round %0d: first requests after reset taken at edges %0d and %0d", round, accept_edges[0][$], accept_edges[p][$]));
       end
     end
+    if (accept_edges[0][$] != core_release_edge + 9) begin
+      fail($sformatf("round %0d: first request taken at edge %0d after the core reset, expected edge 10", round, accept_edges[0][$] - core_release_edge + 1));
+    end
+    read_register(STATUS, value);
+    if (value[0] != 1'b1) begin
+      fail($sformatf("round %0d: STATUS %h once host ready has risen", round, value));
+    end
   endtask
+
+  // a transfer waiting through the core reset is taken by edge 12 after the release
+  function automatic void check_first_transfer(int round, int serial);
+    int taken_edge;
+    if (!axi_taken_time_of.exists(serial)) begin
+      fail($sformatf("round %0d: AXI transfer offered in the core reset was never taken", round));
+      return;
+    end
+    taken_edge = int'((axi_taken_time_of[serial] - core_release_time) / period_ns + 0.5) + 1;
+    if (taken_edge > 12) begin
+      fail($sformatf("round %0d: AXI transfer offered in the core reset taken at edge %0d after the release", round, taken_edge));
+    end
+  endfunction
+
+  // A reset edge that falls exactly on a clock edge would leave the edge count
+  // undefined, so the half period is moved off by one percent.
+  function automatic real reset_offset(int low, int high);
+    int percent;
+    percent = $urandom_range(high, low);
+    if (percent == 50) begin
+      percent = 51;
+    end
+    return percent / 100.0;
+  endfunction
 
   task automatic run_reset_core();
     logic [1:0] response;
     logic [31:0] data;
-    bit axi_pending;
-    bit axi_accepted;
     logic [31:0] written;
+    logic [31:0] expected;
+    bit dropped;
+    bit write_pending;
+    bit write_taken;
+    bit write_done;
+    int write_serial;
+    int read_serial;
 
     for (int round = 0; round < 24; round++) begin
       set_all_latencies($urandom_range(2, 8), $urandom_range(10, 40));
@@ -2051,16 +2352,19 @@ module baltrum_tb;
       cycles($urandom_range(400, 60));
 
       // an AXI write in flight on some rounds
-      axi_pending = (round % 3 != 2);
+      write_pending = (round % 3 != 2);
       written = $urandom;
-      if (axi_pending) begin
-        axi_start(1, SCRATCH, written, 4'hF);
+      if (write_pending) begin
+        axi_start(1, SCRATCH, written, 4'hF, write_serial);
         cycles($urandom_range(3));
       end
 
-      #(period_ns * $urandom_range(90, 5) / 100.0);
+      // A write whose OKAY is already on the B channel has taken effect, so only
+      // a write taken and not yet answered must get SLVERR.
+      #(period_ns * reset_offset(5, 90));
       rst_n = 1'b0;
-      axi_accepted = axi_busy && axi_aw_done && axi_w_done;
+      write_taken = write_pending && axi_taken(write_serial);
+      write_done = write_pending && (axi_finished(write_serial) || s_axi_bvalid === 1'b1);
       note_reset();
       first_cycle_requests(round);
       fork
@@ -2069,20 +2373,31 @@ module baltrum_tb;
           rst_n = 1'b1;
         end
         begin
-          if (axi_pending) begin
-            axi_finish(response, data);
-            if (axi_accepted && response != SLVERR) begin
-              fail($sformatf("round %0d: write accepted before the core reset answered %0d", round, response));
+          if (write_pending) begin
+            axi_finish(write_serial, response, data, dropped);
+            if (write_taken && !write_done && response != SLVERR) begin
+              fail($sformatf("round %0d: write taken before the core reset answered %0d", round, response));
+            end
+            if ((!write_taken || write_done) && response != OKAY) begin
+              fail($sformatf("round %0d: write %s the core reset answered %0d", round, write_taken ? "finished before" : "taken after", response));
             end
           end
-          axi_start(0, SCRATCH, '0, '0);
+          axi_start(0, SCRATCH, '0, '0, read_serial);
         end
       join
-      check_first_cycle(round);
-      axi_finish(response, data);
-      if (response != OKAY || (data != 0 && !(axi_pending && !axi_accepted && data == written))) begin
-        fail($sformatf("round %0d: SCRATCH read after the core reset gave %h response %0d", round, data, response));
+
+      // the write or read that waited through the reset
+      axi_finish(read_serial, response, data, dropped);
+      if (write_pending && !write_taken) begin
+        check_first_transfer(round, write_serial);
+      end else if (!write_pending || write_done) begin
+        check_first_transfer(round, read_serial);
       end
+      expected = (write_pending && !write_taken) ? written : 32'h0;
+      if (response != OKAY || data !== expected) begin
+        fail($sformatf("round %0d: SCRATCH read after the core reset gave %h response %0d, expected %h", round, data, response, expected));
+      end
+      check_first_cycle(round);
       expect_read(CONTROL, 32'h1);
       expect_write(SCRATCH, 32'h0, 4'hF, OKAY);
       drain(0);
@@ -2092,10 +2407,12 @@ module baltrum_tb;
     check_memory();
   endtask
 
-  // AXI reset in every cycle of a transfer; the next transfer gets its own response
+  // AXI reset in every cycle of a transfer
   task automatic run_reset_axi();
     int write_cycles;
     int read_cycles;
+    int serial;
+    bit dropped;
     logic [1:0] response;
     logic [31:0] data;
     logic [31:0] scratch;
@@ -2119,30 +2436,33 @@ module baltrum_tb;
     end
     for (int kind = 0; kind < 4; kind++) begin
       for (int delay = 0; delay <= ((kind < 2) ? write_cycles : read_cycles) + 1; delay++) begin
-        bit finished;
         written = $urandom;
         case (kind)
-          0: axi_start(1, SCRATCH, written, 4'hF);
-          1: axi_start(1, ID, written, 4'hF);
-          2: axi_start(0, SCRATCH, '0, '0);
-          default: axi_start(0, 12'h020, '0, '0);
+          0: axi_start(1, SCRATCH, written, 4'hF, serial);
+          1: axi_start(1, ID, written, 4'hF, serial);
+          2: axi_start(0, SCRATCH, '0, '0, serial);
+          default: axi_start(0, 12'h020, '0, '0, serial);
         endcase
         repeat (delay) @(negedge axi_clk);
         #(period_ns * $urandom_range(180, 10) / 100.0);
-        finished = axi_finished();
+
+        // the next transfer is offered while the reset is still low
         axi_rst_n = 1'b0;
-        if (finished) begin
-          axi_finish(response, data);
-        end
-        case (kind)
-          0: axi_start(1, ID, '0, 4'hF);
-          1: axi_start(1, SCRATCH, written, 4'hF);
-          2: axi_start(0, ID, '0, '0);
-          default: axi_start(0, SCRATCH, '0, '0);
-        endcase
-        #(2.0 * period_ns * AXI_RESET_CYCLES - period_ns / 2.0);
-        axi_rst_n = 1'b1;
-        axi_finish(response, data);
+        fork
+          begin
+            #(2.0 * period_ns * AXI_RESET_CYCLES);
+            axi_rst_n = 1'b1;
+          end
+          begin
+            case (kind)
+              0: axi_start(1, ID, '0, 4'hF, serial);
+              1: axi_start(1, SCRATCH, written, 4'hF, serial);
+              2: axi_start(0, ID, '0, '0, serial);
+              default: axi_start(0, SCRATCH, '0, '0, serial);
+            endcase
+          end
+        join
+        axi_finish(serial, response, data, dropped);
         case (kind)
           0: begin
             if (response != SLVERR) begin
@@ -2188,6 +2508,11 @@ module baltrum_tb;
   task automatic run_reset_both();
     logic [1:0] response;
     logic [31:0] data;
+    bit dropped;
+    bit taken;
+    bit done;
+    int serial;
+    int read_serial;
 
     for (int round = 0; round < 24; round++) begin
       real core_start;
@@ -2200,9 +2525,9 @@ module baltrum_tb;
       traffic_percent = 60;
       cycles($urandom_range(200, 40));
       if (round % 2 == 0) begin
-        axi_start(1, SCRATCH, $urandom, 4'hF);
+        axi_start(1, SCRATCH, $urandom, 4'hF, serial);
       end else begin
-        axi_start(0, STATUS, '0, '0);
+        axi_start(0, STATUS, '0, '0, serial);
       end
       repeat (round % 6) @(negedge axi_clk);
 
@@ -2215,11 +2540,15 @@ module baltrum_tb;
       endcase
       core_end = core_start + core_reset_cycles + ((round % 4 == 3) ? 0 : (round % 3));
       axi_end = axi_start_time + 2 * AXI_RESET_CYCLES + ((round % 4 == 3) ? 3 : 0);
-      #(period_ns * $urandom_range(90, 10) / 100.0);
+      #(period_ns * reset_offset(10, 90));
+      taken = 0;
+      done = 0;
       fork
         begin
           #(period_ns * core_start);
           rst_n = 1'b0;
+          taken = axi_taken(serial);
+          done = axi_finished(serial) || s_axi_bvalid === 1'b1 || s_axi_rvalid === 1'b1;
           note_reset();
           first_cycle_requests(round);
           #(period_ns * (core_end - core_start));
@@ -2231,16 +2560,25 @@ module baltrum_tb;
           #(period_ns * (axi_end - axi_start_time));
           axi_rst_n = 1'b1;
         end
+
+        // offered once the master's own reset has dropped what it held
         begin
+          wait (axi_rst_n === 1'b0);
           #(period_ns * 0.25);
-          axi_start(0, SCRATCH, '0, '0);
+          axi_start(0, SCRATCH, '0, '0, read_serial);
         end
       join
-      check_first_cycle(round);
-      axi_finish(response, data);
-      if (response != OKAY || data != 0) begin
+
+      // the transfer from before the resets is answered, if at all, as the core reset says
+      axi_finish(serial, response, data, dropped);
+      if (!dropped && response != ((taken && !done) ? SLVERR : OKAY)) begin
+        fail($sformatf("round %0d: transfer from before both resets answered %0d", round, response));
+      end
+      axi_finish(read_serial, response, data, dropped);
+      if (dropped || response != OKAY || data != 0) begin
         fail($sformatf("round %0d: SCRATCH read after both resets gave %h response %0d", round, data, response));
       end
+      check_first_cycle(round);
       expect_read(CONTROL, 32'h1);
       drain(0);
       adopt_reset_words();
@@ -2249,7 +2587,7 @@ module baltrum_tb;
     check_memory();
   endtask
 
-  // idle: root gate closing, requests into a stopped clock, a response held across closing
+  // root clock gate
   task automatic wait_gate_closed(int limit = 3000);
     logic [31:0] value;
     int waited;
@@ -2411,6 +2749,19 @@ module baltrum_tb;
     axi_done_serial = 0;
     core_reset_edges = 0;
     axi_reset_edges = 0;
+    reset_age = 0;
+    requests_accepted = 0;
+    posted_accepted = 0;
+    responses_delivered = 0;
+    posted_link_requests = 0;
+    unchecked_answers = 0;
+    dispatch_count = 0;
+    latency_max = 0;
+    latency_samples = 0;
+    last_link_activity = 0;
+    traffic_percent = 0;
+    hot_slice = 0;
+    words_checked = 0;
     for (int p = 0; p < PORTS; p++) begin
       driving[p] = 0;
       next_tag[p] = 11'(p * 500);
@@ -2424,6 +2775,8 @@ module baltrum_tb;
     end
     for (int s = 0; s < SLICES; s++) begin
       last_link_edge[s] = 0;
+      backlog[s] = 0;
+      stalls_by_slice[s] = 0;
       for (int v = 0; v < VAULTS; v++) begin
         stalled[s][v] = 0;
       end

@@ -5,6 +5,12 @@ cd "$(dirname "$0")/../.."
 build=build/top_tb
 mkdir -p "$build"
 
+seed=
+if [ "${1:-}" = "-s" ]; then
+  seed=$2
+  shift 2
+fi
+
 runs=(workload random merge replay conflict backpressure config reset_core reset_axi reset_both idle)
 if [ $# -gt 0 ]; then
   runs=("$@")
@@ -38,24 +44,37 @@ fi
 built=$(date +%s.%N)
 printf 'build %.1f s\n' "$(echo "$built - $start" | bc)"
 
+plusargs=()
+suffix=
+if [ -n "$seed" ]; then
+  plusargs+=("+verilator+seed+$seed")
+  suffix=".seed$seed"
+fi
+
 failed=0
 for run in "${runs[@]}"; do
-  log="$build/$run.log"
+  log="$build/$run$suffix.log"
   run_start=$(date +%s.%N)
-  "$build/obj/baltrum_tb" "+test=$run" +period_ns=1.25 > "$log" 2>&1
+  "$build/obj/baltrum_tb" "${plusargs[@]}" "+test=$run" +period_ns=1.25 > "$log" 2>&1
   status=$?
   run_end=$(date +%s.%N)
   seconds=$(echo "$run_end - $run_start" | bc)
-  # verilator adds its own report lines after $finish
-  last=$(grep -v '^- ' "$log" | tail -n 1)
   figures=$(grep '^FIGURE' "$log" | sed 's/^FIGURE //' | tr '\n' ' ')
-  if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q -e '%Error' -e 'BENCH FAIL' "$log"; then
+
+  # Verilator prints its own report lines, starting with "- ", after $finish.
+  # The bench's last line comes before them and must be BENCH PASS.
+  last=$(sed '/^- /d' "$log" | tail -n 1)
+  if [ $status -eq 0 ] && grep -qx 'BENCH PASS' "$log" && [ "$last" = "BENCH PASS" ] \
+      && ! grep -q -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' "$log"; then
     verdict=PASS
   else
     verdict=FAIL
     failed=$((failed + 1))
   fi
   printf '%-13s %s %6.1f s  %s\n' "$run" "$verdict" "$seconds" "$figures"
+  if [ $verdict = FAIL ]; then
+    grep -m 5 -e '^ERROR' -e '%Error' -e 'BENCH FAIL' "$log" | sed 's/^/    /'
+  fi
 done
 total=$(echo "$(date +%s.%N) - $built" | bc)
 printf 'runs %.1f s, %d failed\n' "$total" "$failed"
