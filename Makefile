@@ -34,7 +34,7 @@ slice-synth: $(SLICE_BUILD)/1_synth.v
 slice-floorplan: $(SLICE_BUILD)/2_floorplan.odb
 slice-place: $(SLICE_BUILD)/3_place.odb
 slice-abstract: $(SLICE_BUILD)/baltrum_slice.lef
-slice-views: $(SLICE_BUILD)/baltrum_slice_slow.lib $(SLICE_BUILD)/baltrum_slice_fast.lib
+slice-views: $(SLICE_BUILD)/baltrum_slice_slow.lib $(SLICE_BUILD)/baltrum_slice_typical.lib $(SLICE_BUILD)/baltrum_slice_fast.lib
 
 $(SLICE_BUILD)/synth.stamp: FORCE
 	$(call stamp,$(SLICE_RTL) $(addprefix flow/lib/,synth.tcl clock_gate.v abc_delay.script) $(SLICE_FLOW)/setup.tcl)
@@ -66,7 +66,7 @@ $(SLICE_BUILD)/3_place.odb: $(SLICE_BUILD)/place.stamp
 
 # each corner in a session of its own, or the fast view takes the slow clock-to-output
 $(SLICE_BUILD)/baltrum_slice_%.lib: $(SLICE_BUILD)/views.stamp
-	$(call run,views_$*,$(SLICE_ENV) FLOW_CORNER=$(if $(filter slow,$*),SS,FF) FLOW_VIEW=$* $(OPENROAD) flow/lib/timing_model.tcl)
+	$(call run,views_$*,$(SLICE_ENV) FLOW_CORNER=$(if $(filter slow,$*),SS,$(if $(filter typical,$*),TT,FF)) FLOW_VIEW=$* $(OPENROAD) flow/lib/timing_model.tcl)
 
 # CI: synthesis through placement, then constraints, macros and supplies on the placed database
 ci-slice: $(SLICE_BUILD)/3_place.odb

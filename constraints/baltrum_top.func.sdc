@@ -5,6 +5,8 @@ create_clock -name clk -period 1250 [get_ports clk]
 create_clock -name axi_clk -period 2500 [get_ports axi_clk]
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
+# The root gate u_clock_reset.u_root_gate carries clk to the hub, the spine and every slice clock pin
+# without a generated clock, so its enable is held to the gate's own setup and hold arcs against clk.
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
@@ -77,3 +79,14 @@ set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 2500 -ignore_clock_latency -from [get_ports axi_rst_n]
 set_false_path -hold -from [get_ports axi_rst_n]
+
+# reserved link bits
+# Bits 127:117 and the byte-offset bits 65:64 of every link request are tied low inside the slice, and
+# the slice's timing view has no arc to them, so they are held at their constant value here.
+set reserved_link_bits {}
+for {set slice 0} {$slice < 8} {incr slice} {
+  foreach bit {64 65 117 118 119 120 121 122 123 124 125 126 127} {
+    lappend reserved_link_bits "link${slice}_req_data\[$bit\]"
+  }
+}
+set_case_analysis 0 [get_ports $reserved_link_bits]

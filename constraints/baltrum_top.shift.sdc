@@ -14,6 +14,7 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # test
+# scan_en is held high so that every scan flop takes its scan input and every clock gate is open
 set_case_analysis 1 [get_ports scan_en]
 
 # drivers and loads
@@ -62,3 +63,14 @@ set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports axi_rst_n]
 set_false_path -hold -from [get_ports axi_rst_n]
+
+# reserved link bits
+# Bits 127:117 and the byte-offset bits 65:64 of every link request are tied low inside the slice, and
+# the slice's timing view has no arc to them, so they are held at their constant value here.
+set reserved_link_bits {}
+for {set slice 0} {$slice < 8} {incr slice} {
+  foreach bit {64 65 117 118 119 120 121 122 123 124 125 126 127} {
+    lappend reserved_link_bits "link${slice}_req_data\[$bit\]"
+  }
+}
+set_case_analysis 0 [get_ports $reserved_link_bits]

@@ -4,7 +4,7 @@ Baltrum-AOS specification
 
 Baltrum-AOS is the near-memory atomic offload scheduler between the host's network-on-chip and two 16-vault memory cubes. It takes reads and atomic operations on four host request ports, folds posted atomics to one address while they wait, holds back requests that must follow an earlier one to the same address, and sends the rest over one credited cube link per slice. Cube responses are released in order and returned on four host response ports.
 
-The design is built in ASAP7 for an 800 MHz core clock. It consists of eight copies of one hardened partition, ``baltrum_slice`` (instances ``u_slice0`` to ``u_slice7``), and the top level ``baltrum_top``, which holds the host ports, both crossbars and the AXI4-Lite configuration port in a hub and a spine between the slices. Slice ``2k`` lies west of the spine and serves cube 0, slice ``2k+1`` lies east of it and serves cube 1, and together they form pair ``k``. Pair 0 is nearest the host ports and the clock entry, pair 3 is farthest. Each slice serves four vaults of its cube. The requirement puts the full design at about 224,000 placed cells and 48 SRAM macros. The first syntheses give 303,075 cells (eight slices of 35,754 and a top of 17,043), before placement.
+The design is built in ASAP7 for an 800 MHz core clock. It consists of eight copies of one hardened partition, ``baltrum_slice`` (instances ``u_slice0`` to ``u_slice7``), and the top level ``baltrum_top``, which holds the host ports, both crossbars and the AXI4-Lite configuration port in a hub and a spine between the slices. Slice ``2k`` lies west of the spine and serves cube 0, slice ``2k+1`` lies east of it and serves cube 1, and together they form pair ``k``. Pair 0 is nearest the host ports and the clock entry, pair 3 is farthest. Each slice serves four vaults of its cube. The requirement puts the full design at about 224,000 placed cells and 48 SRAM macros. The present syntheses give 327,086 cells (eight slices of 39,089 from ``make slice-synth`` and a top of 15,374 from ``make top-synth``), and the placed slice and top hold 39,644 and 22,551 cells (``make slice-place`` and ``make top-place``).
 
 Ports, field formats, registers and the outcome of every contention case are specified in Baltrum-AOS interface. This document covers the structure, the timing and the physical plan.
 
@@ -25,27 +25,29 @@ A request handshaken at host edge ``k`` is in cycle 0 up to that edge, and cycle
 ===== =================================================================================== ===================
 cycle work                                                                                place
 ===== =================================================================================== ===================
-0     host handshake, slice and vault hash, host input register                           hub
+0     host handshake, slice and vault hash, host input buffer                             hub
 1     slice credit check, up to two round-robin grants per slice,                         hub
       request broadcast register
-2     spine wires, two 4:1 selects per slice, slice ingress registers                     spine, slice edge
-3     issue select (replay first, then ingress), tag SRAM read                            slice
-4     four-way compare with whole-set bypass, decision register                           slice
-5     table and tag update, merge operand read, vault queue push                          slice
-6     operand write (allocation, merge or successor), vault arbitration with link         slice
-      credit and cube tag, which closes the entry
-7     wait, read port claimed for the dispatch read                                       slice
+2     spine wires, two 4:1 selects per slice, slice ingress lane registers                spine, slice edge
+3     issue select, tag SRAM read                                                         slice
+4     four-way compare with bypass, decision register                                     slice
+5     table update, tag write, merge operand read, vault queue push                       slice
+6     operand write and forwarding registers, vault arbitration with link credit and      slice
+      cube tag, which closes the entry
+7     wait                                                                                slice
 8     dispatch operand read                                                               slice
-9     link request register, loaded from the operand SRAM or the forwarding register      slice
+9     link request register, loaded from the operand SRAM or a forwarding register        slice
 10    request on the cube link port                                                       slice outer edge
 ===== =================================================================================== ===================
 
-Each request writes an operand SRAM at most once, always in cycle 6, so that the write port has one owner (DR-3). The wait in cycle 7 places the dispatch read two cycles after closing, in the cycle in which the write of a merge accepted in the closing cycle lands. That result is taken from the forwarding register in cycle 9, so it is never lost (DR-15).
+Issue select in cycle 3 takes a ready replay slot first. Otherwise it takes the head of the ingress FIFO, or the ingress lane register directly when the FIFO is empty. The tag SRAMs sample the set index at the end of cycle 3. The compare in cycle 4 ends in the decision register. At the end of cycle 5 the table state is updated, the tag of an allocation is written (masked to its way), the operand SRAM samples the merge read address, and the entry is pushed to its vault queue, whose room count is updated at the same edge. The operand write and the forwarding registers follow at the end of cycle 6.
+
+Closing takes place at the end of the cycle in which the vault arbiter grants the entry, cycle 6 at the earliest. The dispatch read is sampled at the end of the second cycle after closing (cycle 8 at the earliest), and the link request register loads at the end of the next one. Each request writes an operand SRAM at most once, always at the end of cycle 6, so that the write port has one owner (DR-3). The wait in cycle 7 places the dispatch read in the cycle in which the write of a merge accepted in the closing cycle lands. That result is taken from a forwarding register in cycle 9, so it is never lost (DR-15).
 
 Top level
 =========
 
-The top level was planned at about 18,000 synthesized cells (estimate), and clock, hold and repeater cells add about 8% when placed. Its first synthesis gives 17,043 cells. The unit figures below are the plan's estimates.
+The top level was planned at about 18,000 synthesized cells (estimate), and clock, hold and repeater cells add about 8% when placed. ``make top-synth`` gives 15,374 cells and ``make top-place`` 22,551 placed cells, most of the difference being spine repeaters and hold buffers. The unit figures below are the plan's estimates.
 
 ======================= =============================================================================== =====
 unit                    function                                                                        cells
@@ -59,31 +61,29 @@ unit                    function                                                
                         host port over the eight lanes, host response registers
 ``axi_config``          AXI4-Lite slave on ``axi_clk``, configuration, status and event counters on     2,000
                         ``clk``
-``clock_reset``         reset synchronizers, reset done collection, root clock gate, idle hold          500
-``spine_registers`` (4) reset, configuration, busy, reset done and merge event registers of a pair      1,000
+``clock_reset``         three reset synchronizers, reset done collection, root clock gate, idle hold    500
+``spine_registers`` (4) configuration, busy, reset done and merge event registers of a pair             1,000
 ======================= =============================================================================== =====
 
-The request crossbar broadcasts the four host lanes up the spine, so the spine carries four request lanes instead of eight. A host port stalls only when a third request of the same cycle targets its slice or when that slice has no ingress credit. With uniformly hashed addresses this gives about 3.9 requests per cycle (estimate), against about 3.3 with one lane per slice (DR-13).
+The request crossbar broadcasts the four host lanes up the spine, so the spine carries four request lanes instead of eight. The top computes no opcode class. It forwards the opcode, and the slice classifies the request. A host port stalls only when a third request of the same cycle targets its slice or when that slice has no ingress credit. With uniformly hashed addresses this gives about 3.9 requests per cycle (estimate), against about 3.3 with one lane per slice (DR-13).
 
 Slice
 =====
 
-The slice was planned at about 24,000 synthesized cells and six SRAMs (estimate), and clock, hold and repeater cells bring that to about 26,000 when placed. Its first synthesis gives 35,754 cells with ``REPLAY_DEPTH`` 8, so the plan's unit figures below, which are estimates, are low by about half.
+The slice was planned at about 24,000 synthesized cells and six SRAMs (estimate), and clock, hold and repeater cells bring that to about 26,000 when placed. ``make slice-synth`` gives 39,089 cells (7,599 flops and 49 clock gates) and 5,069.8 um2 with ``REPLAY_DEPTH`` 8, about 1.6 times the plan. The largest units are ``slice_table``, which holds the state of 256 entries with a 64:1 read of one set and an update port per entry, and ``slice_vault``, whose four queues hold 57-bit entries with two push lanes. Both carry function that the ordering rules need, so the plan's size cannot be reached without cutting function, and the figure is kept as it is. The unit figures below are the plan's estimates.
 
 ================= ================================================================================= =====
 unit              function                                                                          cells
 ================= ================================================================================= =====
 ``slice_ingress`` boundary lane registers, 8-entry ingress FIFO with two write lanes, credit return 2,500
-``slice_issue``   issue select, ``tag_sram0`` and ``tag_sram1``, compare, whole-set bypass,         4,000
-                  merge, wait, park and allocation decision
-``slice_table``   valid, closed, held, successor, has-waiter and merge class of 256 entries,        3,500
-                  completion decision
+``slice_issue``   issue select, ``tag_sram0`` and ``tag_sram1``, compare, bypass, decision          4,000
+``slice_table``   valid, closed, held, successor and merge class of 256 entries, completion         3,500
+                  decision
 ``slice_merge``   ``operand_sram0`` and ``operand_sram1``, 64-bit merge unit (add, min, max, and,   2,500
-                  or, xor), forwarding register
-``slice_replay``  ``REPLAY_DEPTH`` slots with their age order, each waiting on one table entry      3,000
-                  or on its set
-``slice_vault``   four vault queues of 8 entries with room reservation, per-vault link credits,     4,000
-                  link arbiter, dispatch stages, link request register
+                  or, xor), two forwarding registers
+``slice_replay``  ``REPLAY_DEPTH`` slots with their age order, waiter and park match, wake          3,000
+``slice_vault``   four vault queues of 8 entries with room counts, per-vault link credits, link     4,000
+                  arbiter, dispatch stages, link request register
 ``slice_release`` cube tag ring, link response intake, ``map_sram`` and ``data_sram``, in-order     4,000
                   release, response credits, response lane
 ``slice_control`` reset stages, reset done, configuration register, busy                            500
@@ -109,9 +109,11 @@ instance                     macro  content                                     
 ``data_sram``                128x64 returned data, by cube tag                       response intake      release
 ============================ ====== ================================================ ==================== ======================
 
-A read and a write of one word at the same edge return unknown read data in the models, and the design never depends on it. Every request carries the whole tag word of its set down the pipeline. A compare whose set was written by one of the two decisions before it takes all four ways from the pipeline instead of the SRAM (DR-5). The cube response error bits are held in flops by cube tag, beside ``data_sram``.
+A read and a write of one word at the same edge return unknown read data in the models, and the design never depends on it. Every request carries the whole tag word of its set down the pipeline, so that a compare whose set was written by one of the two decisions before it can take all four ways from the pipeline instead of the SRAM (DR-5). The cube response error bits are held in flops by cube tag, beside ``data_sram``.
 
-The read port of an operand SRAM has two owners. The dispatch read in cycle 8 has priority, and the vault stage announces it in cycle 7. A merge whose operand read in cycle 5 would fall on the same SRAM in that cycle is sent back to the replay queue (a bounce) and issued again ahead of new requests. A merge into the entry written by the decision just before it needs no read, because it takes the old operand from the forwarding register, so a same-address stream is never bounced after its first request. Each write port has one owner per cycle by construction, and the write multiplexers assert it.
+The two forwarding registers hold the results of the last two operand writes with their entries. A merge one or two requests behind a write to its own entry skips the SRAM read and takes the old operand from the forwarding register, and the link request register takes whichever forwarding register holds its entry. A same-address merge stream therefore reads the SRAM only for its first merge.
+
+The read port of an operand SRAM has two owners. The dispatch read has priority, and the vault stage announces it one cycle ahead. A merge that still needs a read on the SRAM that a dispatch reads in the same cycle is sent to the replay queue instead (a bounce), ready at once. Each write port has one owner per cycle by construction, and the write multiplexers assert it.
 
 Ordering rules and hazards
 ==========================
@@ -121,51 +123,74 @@ A slice holds at most one table entry per word address. Address bits [2:0] are n
 Decisions
 ---------
 
-The compare in cycle 4 looks up the request's set and decides one action. It sees the state left by every earlier decision and by the completion of the same cycle through the bypass, so the update of one issue reaches the next issue's compare in one cycle. A posted atomic is mergeable into an entry when merging is enabled, the entry's merge class is the request's opcode, and the entry has no waiter.
+The compare in cycle 4 looks up the request's set and decides one action. It sees the state left by every earlier decision through these bypass sources:
+
+================= ======================================================================================
+item              source at the compare
+================= ======================================================================================
+entry state       table flops, with the decision of the previous request and the completion of the
+                  same cycle applied
+tag word of the   decision register of the previous request when it is for the same set, else the
+set (four ways)   request before it when that one is for the same set, else the tag SRAM read
+waiters and       replay queue and decision register, counting only requests ahead of the compared
+parked requests   request in age
+================= ======================================================================================
+
+The update of one issue therefore reaches the next issue's compare in one cycle. A posted atomic is mergeable into an entry when merging is enabled, the entry's merge class is the request's opcode, no request ahead of it waits on the entry, and no request ahead of it is parked for the same word. Whether a waiter exists is computed from the replay queue and the decision register in each compare, and no has-waiter bit is stored.
 
 =========================== ====================================================================================
 action                      taken when
 =========================== ====================================================================================
-allocate                    no entry matches, the set has a free way, and no older parked request waits on the
-                            same word
-merge                       the entry is open (not closed) and the request is mergeable
-successor first             the entry is closed, holds no successor, and the request is mergeable
+allocate                    no entry matches, no older parked request waits for the same word, the set has a
+                            free way and the vault has room
+merge                       the entry is open and the request is mergeable
+successor first             the entry is closed, holds no successor, the request is mergeable and the vault has
+                            room
 successor merge             the entry is closed, holds a successor, and the request is mergeable
-wait                        an entry matches and none of the above applies, or the entry is held and the request
-                            is not its oldest waiter
-takeover                    the entry is held and the request is its oldest waiter
-park                        no entry matches and the set is full, or an older parked request waits on the same
+takeover                    the entry is held, the request is the waiter chosen to take it over, and the vault
+                            has room
+wait                        an entry matches and none of the above applies
+park                        no entry matches and the set is full, or an older parked request waits for the same
                             word
-bounce                      a merge or successor merge whose operand read meets a dispatch read
+no room                     allocate, takeover or successor first would apply but the vault has no room
+bounce                      a merge or successor merge still needs an operand read on the SRAM that a dispatch
+                            reads in the same cycle
 =========================== ====================================================================================
 
-Wait, park and bounce send the request to the replay queue. A wait sets the entry's has-waiter bit, and from the next compare on no posted atomic merges into that entry, so no merge overtakes an older waiter (DR-14).
+Wait, park, no room and bounce send the request to the replay queue. No posted atomic merges past an older waiter (DR-14), and none merges into an existing entry past an older parked request to its word.
 
 Replay queue
 ------------
 
-Every request holds a replay slot from issue until its decision, and keeps it if the decision sends it to replay. Issue from ingress therefore requires a free slot, and a request that reaches the compare can always be parked (DR-17). Issue also requires room in the vault queue of the request's vault, which is reserved at issue and kept by allocate, takeover and successor first, so a reopened entry always finds its place in the queue. Replay goes before ingress at issue select, and among ready slots the oldest is issued first, age being the order in which requests left the ingress FIFO. A bounced request is ready at once. A waiting request becomes ready when its entry is held for it, and a parked request when a way of its set is freed or another parked request of its set has left the queue.
+A request from ingress reserves a replay slot at issue and takes the youngest age. It keeps the slot and its age until a decision that does not send it to replay, so the queue is in global age order and a request that reaches the compare can always be parked (DR-17). Issue from ingress therefore requires a free slot. Among ready slots whose vault has room the oldest is issued first. A bounced request and a request without room are ready at once. A request without room is counted as parked, so that younger requests to its word wait behind it.
+
+A request that waits becomes ready when its entry is held. A hold wakes every waiter on the entry, the oldest is marked to take it over, and the others replay behind it in age order. A parked request becomes ready when a way of its set is freed, and also when another parked request of its set leaves the queue. Parked requests and waiters are matched only against requests younger than themselves, so two parked requests to one word never hold each other back.
+
+Vault room
+----------
+
+Each vault counts its queued entries plus the entries that hold a successor, at most 8. The count rises with every allocate, takeover and successor first and falls with every grant, so a reopened entry always finds its place in the queue. Room is checked at the compare for these three actions only, counting a decision still in the decision register. Merges and successor merges need no room, so they continue at one per cycle while the link credits of the vault are at zero.
 
 Closing and dispatch
 --------------------
 
-An entry at the head of its vault queue is granted in cycle 6 of its dispatch when its vault has a link credit and a cube tag is free. The grant closes the entry, two cycles before its operand is read (DR-1). A compare in a later cycle sees the entry closed. A merge decided at the compare in the granting cycle itself is still accepted, its result is written to the operand SRAM and the forwarding register at the end of cycle 8 of the dispatch, the cycle of the dispatch read, and the link request register takes it from the forwarding register in cycle 9 (DR-15). A stream of same-address merges therefore cannot hold off dispatch, and no merge is lost to closing (DR-2).
+An entry at the head of its vault queue is granted when its vault has a link credit and a cube tag is free. The grant closes the entry, two cycles before its operand is read (DR-1), and "closed" also covers an entry that has been dispatched. A compare in a later cycle sees the entry closed. A merge decided at the compare in the granting cycle itself is still accepted. Its result is written to the operand SRAM and a forwarding register in the cycle of the dispatch read, and the link request register takes it from the forwarding register (DR-15). A stream of same-address merges therefore cannot hold off dispatch, and no merge is lost to closing (DR-2).
 
 Successor merging and reopen
 ----------------------------
 
-A mergeable posted atomic that finds its entry closed forms one successor in that entry's operand word, which is free once the dispatch read is done (DR-18). The first such request writes the successor operand and later ones combine with it, by the same rules as a merge into an open entry. Only the entry's merge class can form a successor. Back-to-back same-address posted atomics therefore keep merging at one per cycle whether or not the first has been dispatched.
+A mergeable posted atomic that finds its entry closed forms one successor in that entry's operand word, which is free once the dispatch read is done (DR-18). Only a posted atomic of the entry's own merge class forms or joins a successor. The first such request writes the successor operand and later ones combine with it, by the same rules as a merge into an open entry. Back-to-back same-address posted atomics therefore keep being taken at one per cycle whether or not the first has been dispatched.
 
 Completion
 ----------
 
-An entry completes when its cube tag is released in order, not when its response arrives, so ``map_sram`` is read once per cube tag (DR-19). Release reads ``map_sram`` and ``data_sram`` for the oldest cube tag once its response has arrived, and the table decides the completion two cycles later:
+An entry completes when its cube tag is released in order, not when its response arrives, so ``map_sram`` is read once per cube tag (DR-19). Release fires for the oldest cube tag in cycle ``r`` when its response has arrived and, for a returning request, a response credit is left. Both SRAMs are read at the end of ``r``. The table decides the completion in cycle ``r+2``, the cycle after the ``map_sram`` data is registered, and applies it at the end of ``r+3``:
 
-- An entry that holds a successor is reopened as open with the successor operand and pushed to its vault queue again.
-- An entry with a waiter is held. It stays valid and matchable, and its oldest waiter becomes ready and takes the entry over. A newer request that matches a held entry waits behind the waiters and never overtakes them (DR-4).
+- An entry that holds a successor, or whose first successor is decided in the cycle of application, is reopened with the successor operand and pushed to its vault queue again.
+- Otherwise the entry is held if a waiter exists in the cycle of application, counting the replay queue and a wait still in the decision register. It stays valid and matchable, and its oldest waiter takes it over (DR-4).
 - Any other entry is freed.
 
-The completion is decided from the entry's state with the decision of that cycle applied, and takes effect one cycle later. A wait or successor-first decision on the entry in that later cycle, which the completion could not see, turns a free into a hold or a reopen. Every cube request gets one cube response, so every entry completes.
+A compare in the cycle of application sees the completion through the bypass. These rules close the two completion cases that the protocol models found (DR-22 and DR-23). Every cube request gets one cube response, so every entry completes.
 
 Ordering between host ports
 ---------------------------

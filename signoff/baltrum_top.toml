@@ -1,4 +1,4 @@
-include = "signoff/baltrum_top.limits.toml"
+include = ["signoff/baltrum_top.limits.toml", "signoff/baltrum_top.power.toml"]
 design = "designs/baltrum_top.json"
 related_clocks = [["clk", "axi_clk"]]
 
@@ -19,7 +19,7 @@ sdc = ["constraints/baltrum_top.shift.sdc"]
 name = "baltrum_slice"
 lef = "build/baltrum_slice/baltrum_slice.lef"
 gds = "build/baltrum_slice/6_final.gds"
-lib = { slow = "build/baltrum_slice/baltrum_slice_slow.lib", fast = "build/baltrum_slice/baltrum_slice_fast.lib" }
+lib = { slow = "build/baltrum_slice/baltrum_slice_slow.lib", typical = "build/baltrum_slice/baltrum_slice_typical.lib", fast = "build/baltrum_slice/baltrum_slice_fast.lib" }
 
 [[macro]]
 name = "fakeregfile_64x64"
@@ -28,3 +28,20 @@ model = ["tb/models/fakeregfile_64x64.v"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.v"]
+
+# scan, reset and clock pins: the budgets of the SDC, with the kit's buffer and a small load everywhere
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.25]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4

@@ -17,7 +17,8 @@ source flow/lib/dont_use.tcl
 set_max_fanout 16 [current_design]
 
 # port buffers
-# buffer_ports passes over inputs that reach nothing but slice pins, so the link inputs get theirs here
+# Without the slice's timing view, buffer_ports passes over inputs that reach nothing but slice pins,
+# so those get their buffers here.
 buffer_ports -inputs -outputs
 set slice_only_inputs 0
 foreach port [$block getBTerms] {

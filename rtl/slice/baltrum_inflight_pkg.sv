@@ -71,7 +71,7 @@ package baltrum_inflight_pkg;
     logic [HOST_TAG_WIDTH-1:0] host_tag;
   } map_word_t;
 
-  // posted opcodes merge only with their own class; 0 never merges
+  // posted opcodes merge only within their own class, and class 0 never merges
   function automatic logic [2:0] merge_class_of(input logic [OPCODE_WIDTH-1:0] opcode);
     return is_posted(opcode) ? opcode[2:0] : 3'd0;
   endfunction

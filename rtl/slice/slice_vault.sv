@@ -79,7 +79,7 @@ module slice_vault
     end
   end
 
-  // queue entries on gated clocks; a reopen goes behind a new entry of the same cycle
+  // queue entries on gated clocks, with a reopen behind a new entry of the same cycle
   logic [VAULT_DEPTH-1:0] entry_new [VAULTS];
   logic [VAULT_DEPTH-1:0] entry_reopen [VAULTS];
 

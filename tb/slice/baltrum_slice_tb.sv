@@ -280,6 +280,19 @@ module baltrum_slice_tb;
     end
   endfunction
 
+  // inputs change only at the falling edge, because a non-blocking write from
+  // a timed process can reach the design's flops at the same rising edge
+  task automatic falling_edge();
+    if (clk !== 1'b0) begin
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic set_merge_enable(input bit value);
+    falling_edge();
+    cfg_merge_enable = value;
+  endtask
+
   // lane drive, one cycle; lanes without valid carry random data
   task automatic drive(input request_t lane0, input bit valid0, input request_t lane1, input bit valid1);
     int needed;
@@ -288,6 +301,7 @@ module baltrum_slice_tb;
     while (ingress_credits < needed) begin
       @(posedge clk);
     end
+    falling_edge();
     data = {$urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom()};
     if (valid0) begin
       data[0 +: LANE_WIDTH] = lane_of(lane0);
@@ -306,10 +320,11 @@ module baltrum_slice_tb;
         $display("%0d lane 1: request %0d opcode %0d address %h port %0d tag %0d operand %h", cycle, lane1.id, lane1.opcode, lane1.address, lane1.port, lane1.tag, lane1.operand);
       end
     end
-    req_valid <= {valid1, valid0};
-    req_data <= data;
+    req_valid = {valid1, valid0};
+    req_data = data;
     @(posedge clk);
-    req_valid <= 2'b00;
+    @(negedge clk);
+    req_valid = 2'b00;
   endtask
 
   task automatic send(input request_t request);
@@ -489,7 +504,7 @@ module baltrum_slice_tb;
     for (int vault = 0; vault < 4; vault++) begin
       link_out += link_sent[vault] - link_returned[vault];
     end
-    return (link_requests_total != link_responses_total) || (link_out != 0) || (issued_answered > responses_total) || (issued_posted > link_posted_total + merges_total);
+    return (link_requests_total != link_responses_total) || (link_out != 0) || (issued_answered > responses_total) || (issued_posted > link_posted_total + merges_total) || (response_credits < RSP_CREDITS);
   endfunction
 
   function automatic bit all_home();
@@ -683,19 +698,20 @@ module baltrum_slice_tb;
     int waited;
     monitoring = 1'b0;
     reset_done_low = 1'b0;
-    req_valid <= 2'b00;
-    link_rst_n <= 1'b0;
+    falling_edge();
+    req_valid = 2'b00;
+    link_rst_n = 1'b0;
     fork
       begin
-        idle(length);
-        link_rst_n <= 1'b1;
+        repeat (length) @(negedge clk);
+        link_rst_n = 1'b1;
       end
       begin
-        idle(2);
-        slice_rst_n <= 1'b0;
-        idle(length + 1);
+        repeat (2) @(negedge clk);
+        slice_rst_n = 1'b0;
+        repeat (length + 1) @(negedge clk);
         clear_state();
-        slice_rst_n <= 1'b1;
+        slice_rst_n = 1'b1;
         monitoring = 1'b1;
       end
     join
@@ -997,7 +1013,7 @@ module baltrum_slice_tb;
     drain();
 
     // merging off
-    cfg_merge_enable <= 1'b0;
+    set_merge_enable(1'b0);
     idle(20);
     strict_no_merge = 1'b1;
     hold_vault(vault);
@@ -1010,7 +1026,7 @@ module baltrum_slice_tb;
     stream(1, address, 12, 0);
     drain();
     strict_no_merge = 1'b0;
-    cfg_merge_enable <= 1'b1;
+    set_merge_enable(1'b1);
     idle(20);
   endtask
 
@@ -1302,8 +1318,27 @@ module baltrum_slice_tb;
       idle(12);
       rate = real'(credit_cycles.size()) / real'(credit_cycles[$] - credit_cycles[0] + 1);
       $display("alternating merge and allocation: %0.2f issues per cycle", rate);
-      if (rate < 0.95) begin
+      if (rate < 1.0) begin
         fail($sformatf("alternating merge and allocation issued at %0.2f per cycle", rate));
+      end
+      link.vault_stall[0] = 1'b0;
+      drain();
+    end
+
+    // merges spaced out so that each reads its operand, against dispatch
+    // reads of fresh entries in the same way pair
+    for (int round = 0; round < 6; round++) begin
+      hold_vault(0);
+      held = address_in(round, 0, 3'b000);
+      send(make(1 + round % 6, held, random_word(), 0));
+      idle(12);
+      for (int index = 0; index < 48; index++) begin
+        if (index % (2 + round % 3) == 0) begin
+          send(make(1 + round % 6, held, random_word(), 0));
+        end else begin
+          fresh = address_in(8 + (index + 7 * round) % 56, 1 + index % 3, 3'b000);
+          send(make(index % 2 ? 0 : 1, fresh, random_word(), 1));
+        end
       end
       link.vault_stall[0] = 1'b0;
       drain();
@@ -1375,6 +1410,8 @@ module baltrum_slice_tb;
 
   task automatic test_backpressure();
     logic [39:0] address;
+    request_t dispatched [8];
+    int dispatched_count;
     int earlier;
 
     // response credits withheld
@@ -1398,11 +1435,19 @@ module baltrum_slice_tb;
     response_delay_max = 3;
 
     // every vault stopped, link credits at zero
+    dispatched_count = 0;
     for (int vault = 0; vault < 4; vault++) begin
       link.vault_stall[vault] = 1'b1;
     end
     for (int index = 0; index < 48; index++) begin
-      send(make(index % 3 ? 1 : 5, any_address(index % 4), random_word(), 0));
+      address = any_address(index % 4);
+      if (index % 4 == 2 && dispatched_count < 8) begin
+        dispatched[dispatched_count] = make(index % 3 ? 1 : 5, address, random_word(), 0);
+        send(dispatched[dispatched_count]);
+        dispatched_count++;
+      end else begin
+        send(make(index % 3 ? 1 : 5, address, random_word(), 0));
+      end
     end
     idle(60);
     for (int vault = 0; vault < 4; vault++) begin
@@ -1419,6 +1464,16 @@ module baltrum_slice_tb;
     if (merges_total - earlier != 19) begin
       fail($sformatf("%0d merges with link credits at zero, 19 expected", merges_total - earlier));
     end
+
+    // vault queue full: a successor and an allocation find no room
+    for (int index = 0; index < 4; index++) begin
+      send(make(5, any_address(2), random_word(), 1));
+    end
+    idle(12);
+    send(make(int'(dispatched[0].opcode), dispatched[0].address, random_word(), 2));
+    send(make(int'(dispatched[1].opcode), dispatched[1].address, random_word(), 2));
+    send(make(5, any_address(2), random_word(), 1));
+    send(make(7, dispatched[2].address, random_word(), 3));
 
     // ingress full: both lanes every cycle, reads to held vaults
     fork
@@ -1521,7 +1576,7 @@ module baltrum_slice_tb;
       response_delay_min = 0;
       response_delay_max = int'($urandom_range(12));
       if (phase % 4 == 3) begin
-        cfg_merge_enable <= 1'b0;
+        set_merge_enable(1'b0);
       end
       fork
         traffic(700, pool, 4 + int'($urandom_range(12)));
@@ -1542,7 +1597,7 @@ module baltrum_slice_tb;
         link.vault_stall[vault] = 1'b0;
       end
       drain();
-      cfg_merge_enable <= 1'b1;
+      set_merge_enable(1'b1);
     end
   endtask
 

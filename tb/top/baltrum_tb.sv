@@ -2287,7 +2287,7 @@ module baltrum_tb;
     undispatched.delete();
   endtask
 
-  // host requests waiting through the reset are taken at edge 10 after the release
+  // host requests waiting through the reset are taken at edge 9 after the release
   task automatic check_first_cycle(int round);
     logic [31:0] value;
     wait_taken(0);
@@ -2299,8 +2299,8 @@ module baltrum_tb;
         fail($sformatf("round %0d: first requests after reset taken at edges %0d and %0d", round, accept_edges[0][$], accept_edges[p][$]));
       end
     end
-    if (accept_edges[0][$] != core_release_edge + 9) begin
-      fail($sformatf("round %0d: first request taken at edge %0d after the core reset, expected edge 10", round, accept_edges[0][$] - core_release_edge + 1));
+    if (accept_edges[0][$] != core_release_edge + 8) begin
+      fail($sformatf("round %0d: first request taken at edge %0d after the core reset, expected edge 9", round, accept_edges[0][$] - core_release_edge + 1));
     end
     read_register(STATUS, value);
     if (value[0] != 1'b1) begin

@@ -1,0 +1,37 @@
+# the back end is pinned to 8 threads, so that run times compare from run to run
+BACKEND_OPENROAD := openroad -threads 8 -no_init -exit
+
+.PHONY: slice-cts slice-route slice-final
+
+slice-cts: $(SLICE_BUILD)/4_cts.odb
+slice-route: $(SLICE_BUILD)/5_route.odb
+slice-final: $(SLICE_BUILD)/6_final.gds
+
+$(SLICE_BUILD)/cts.stamp: $(SLICE_BUILD)/3_place.odb FORCE
+	$(call stamp,$< $(addprefix flow/lib/,cts.tcl corners.tcl clock_report.tcl platform.tcl rc.tcl dont_use.tcl report.tcl) \
+	  $(SLICE_SCRIPTS) $(SLICE_SDC))
+
+$(SLICE_BUILD)/route.stamp: $(SLICE_BUILD)/4_cts.odb FORCE
+	$(call stamp,$< $(addprefix flow/lib/,route.tcl corners.tcl clock_report.tcl platform.tcl rc.tcl report.tcl) \
+	  $(SLICE_FLOW)/setup.tcl $(SLICE_SDC))
+
+$(SLICE_BUILD)/final.stamp: $(SLICE_BUILD)/5_route.odb FORCE
+	$(call stamp,$< $(addprefix flow/lib/,final.tcl stream.py platform.tcl) $(SLICE_FLOW)/setup.tcl)
+
+$(SLICE_BUILD)/4_cts.odb: $(SLICE_BUILD)/cts.stamp
+	$(call run,4_cts,$(SLICE_ENV) $(BACKEND_OPENROAD) flow/lib/cts.tcl)
+	@cat $(SLICE_BUILD)/4_cts.clock.rpt $(SLICE_BUILD)/4_cts.summary.rpt
+	@grep "^hold buffers" $(SLICE_BUILD)/logs/4_cts.log
+
+$(SLICE_BUILD)/5_route.odb: $(SLICE_BUILD)/route.stamp
+	$(call run,5_route,$(SLICE_ENV) $(BACKEND_OPENROAD) flow/lib/route.tcl)
+	@cat $(SLICE_BUILD)/5_route.summary.rpt
+
+$(SLICE_BUILD)/6_final.odb $(SLICE_BUILD)/6_final.def: $(SLICE_BUILD)/final.stamp
+	$(call run,6_final,$(SLICE_ENV) $(BACKEND_OPENROAD) flow/lib/final.tcl)
+
+# The technology file names its LEF relative to the DEF, so the stream script gives KLayout the
+# LEF by its full path instead. The fakeregfiles have no layout.
+$(SLICE_BUILD)/6_final.gds: $(SLICE_BUILD)/6_final.def
+	$(call run,6_gds,klayout -zz -rd flow_home=$(FLOW_HOME) -rd design=baltrum_slice -rd in_def=$< \
+	  -rd out_file=$@ -rd allow_empty='fakeregfile.*' -r flow/lib/stream.py)
