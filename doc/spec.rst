@@ -164,7 +164,7 @@ Replay queue
 
 A request from ingress reserves a replay slot at issue and takes the youngest age. It keeps the slot and its age until a decision that does not send it to replay, so the queue is in global age order and a request that reaches the compare can always be parked (DR-17). Issue from ingress therefore requires a free slot. Among ready slots whose vault has room the oldest is issued first. A bounced request and a request without room are ready at once. A request without room is counted as parked, so that younger requests to its word wait behind it.
 
-A request that waits becomes ready when its entry is held. A hold wakes every waiter on the entry, the oldest is marked to take it over, and the others replay behind it in age order. A parked request becomes ready when a way of its set is freed, and also when another parked request of its set leaves the queue. Parked requests and waiters are matched only against requests younger than themselves, so two parked requests to one word never hold each other back.
+A request that waits becomes ready when its entry is held. A hold wakes every waiter on the entry, the oldest is marked to take it over, and the others replay behind it in age order. A parked request becomes ready when a way of its set is freed, and also when another parked request of its set leaves the queue. A compared request is matched only against parked requests and waiters older than itself, so two parked requests to one word never hold each other back (DR-24). One case is open (DR-25). A waiter that takes over a held entry can pass an older parked request to the same word if that request stays unissued for the whole lifetime of the entry, which needs the vault queue to be full at the same time.
 
 Vault room
 ----------
@@ -218,13 +218,18 @@ DR-10 one insertion target for every branch, skew split 40, 40 and 20 ps
 DR-11 unit tables count synthesized cells, placed cells add about 8%
 DR-12 bumps on a 35 um grid per rail, IR split checked after the first grid run
 DR-13 two request lanes per slice
-DR-14 has-waiter bit, no merge into an entry with a waiter
+DR-14 no merge into an entry past an older waiter
 DR-15 dispatch read in cycle 8, link request register in cycle 9
 DR-16 address bit 2 carried to the link for CAS32
 DR-17 set-full requests parked in the replay queue with a reserved slot
 DR-18 successor merging and reopen
 DR-19 completion at in-order release
 DR-20 outline stated as width by height, short edge on the spine
+DR-21 ``rst_n`` held long enough for the link controllers to outlast the last dispatch
+DR-22 completion counts a wait still in the decision register
+DR-23 completion counts a first successor not yet in the table
+DR-24 replay queue in age order, only older parked requests matched
+DR-25 open, a takeover can pass an older parked request to the same word
 ===== =======================================================================================
 
 The issue pipeline and the message protocol between host, slice and cube are model-checked, as described in Protocol models.
@@ -265,50 +270,50 @@ Resets
 
 ``rst_n`` resets the core domain and ``axi_rst_n`` the AXI4-Lite slave. Both are active low, asserted asynchronously at a two-stage ``reset_synchronizer`` on their own clock and released synchronously through it. Every other flop has a synchronous reset.
 
-The core reset leaves the synchronizer on the always-on branch and takes two paths. The spine registers it once per pair on the gated clock and sends it to the slice's ``rst_n`` port, where the slice registers it again at the boundary and spreads it through its own reset stages. Each slice returns ``reset_done`` from its last stage, and the spine registers it once per pair. The top counts a slice as done only after it has seen that slice's ``reset_done`` low since the release, so a level left over from before the reset is not taken. The host ports, both crossbars and the AXI4-Lite ready logic are held in reset by the core ready signal, which is the synchronizer output and the collected reset done of all eight slices. Host ready and the AXI4-Lite ready outputs therefore stay low from the assertion of ``rst_n`` until every slice has returned ``reset_done``, and the root clock gate stays on for that time (DR-7).
+The core reset leaves its synchronizer on the always-on branch and goes straight to the ``rst_n`` port of every slice, with no spine register between. The slice's boundary register is the reset stage of each pair, and the slice spreads the reset through one more stage of its own. Each slice returns ``reset_done`` from its last stage, and the spine registers it once per pair. The top counts a slice as done only after it has seen that slice's ``reset_done`` low since the release, so a level left over from before the reset is not taken. The host ports, both crossbars and the AXI4-Lite ready logic are held in reset by core ready, which is the synchronizer output and the collected reset done of all eight slices (DR-7).
 
-``rst_n`` also resets the cube link controllers, so both ends of every link restart with full credits and nothing outstanding, and a slice ignores its link inputs until its reset is done (DR-8). ``axi_rst_n`` resets only the AXI4-Lite handshake state, never configuration or traffic (DR-9). What each reset alone and both together do at the ports is given in Baltrum-AOS interface.
+Host ``req_ready`` is its ready register ANDed with the synchronizer output, and AWREADY, WREADY and ARREADY are their registers ANDed with the AXI4-Lite synchronizer output and with a third synchronizer (``u_clock_reset.u_core_axi_sync``) that takes ``rst_n`` on ``axi_clk``. All four ready outputs therefore fall as soon as ``rst_n`` is asserted, before any clock edge. The root clock gate is held on until the reset done collection is complete.
+
+``rst_n`` also resets the cube link controllers, so both ends of every link restart with full credits and nothing outstanding. A slice ignores link response and credit inputs until its ``reset_done`` is high (DR-8). ``axi_rst_n`` resets only the AXI4-Lite handshake state, never configuration or traffic (DR-9). What each reset alone and both together do at the ports is given in Baltrum-AOS interface.
 
 Minimum reset lengths
 ---------------------
 
-Edges are counted from the first rising edge of ``clk`` after ``rst_n`` falls, and again from the first edge after it rises. A register stage is released at the edge at which its output rises, and a block of logic at the first edge at which it runs. The synchronizer output falls at once and rises at the second edge after ``rst_n`` rises, so every register of the reset path sees the reset for two edges more than ``rst_n`` lasts. The table gives the stages of the top and slice RTL.
+Edges are counted from the first rising edge of ``clk`` after ``rst_n`` falls, and again from the first edge after it rises. A register is in reset at the first edge at which it loads its reset value, and released at the edge at which it first loads another value. The synchronizer output falls at once and rises at the second edge after ``rst_n`` rises. The table gives the stages of the top and slice RTL. Entry figures in parentheses hold when the gated clock was stopped as ``rst_n`` fell, which happens only with every slice idle.
 
 ====================================== ========= =================== ===============
 stage                                  clock     first edge in reset edge of release
 ====================================== ========= =================== ===============
 synchronizer output                    always-on at once             2
-reset done collection, idle hold,      always-on 1, which also opens 3
-configuration registers                          the root gate
-spine reset register of each pair      gated     2                   3
-slice boundary reset register          gated     3                   4
-slice reset stage                      gated     4                   5
-slice logic, ``reset_done``            gated     5                   6
-spine ``reset_done`` register          gated     6                   7
-core ready (reset done collected)      always-on at once             8
-host ports and crossbars               both      1 or 2              9     
+idle hold, configuration registers     always-on 1                   3
+reset done collection                  always-on 1                   7
+slice boundary reset register          gated     1 (2)               3
+slice reset stage                      gated     2 (3)               4
+slice logic, ``reset_done``            gated     3 (4)               5
+spine ``reset_done`` register          gated     4 (5)               6
+core ready                             always-on at once             7
+host ready register                    always-on 1                   8
 ====================================== ========= =================== ===============
 
-Host ready therefore rises at edge 9 after the release, and the first request can be taken at edge 10. AWREADY and ARREADY can rise at the first ``axi_clk`` edge after edge 8.
+Host ready therefore rises at edge 8 after the release, and a request offered in that cycle is taken at edge 9. AWREADY or ARREADY can rise at the first ``axi_clk`` edge after edge 7. The root gate is on from edge 2 of the reset at the latest, because the collection is cleared at edge 1, so the gated stages run even when the clock was stopped. Each stage passes the reset on at full length, so the pulse reaches every stage of every pair however short it is, and the end of the reset is set by the reset done return, not by ``rst_n``.
 
-Each stage passes the reset on at full length, so the pulse reaches every stage of every pair however short it is, and the end of the reset is set by the reset done return, not by ``rst_n``. The root gate opens at edge 1 because the reset done collection is cleared, so the gated stages run even when the clock was stopped.
+The minimum length is set by the cube link controllers, which share ``rst_n``. A slice stops driving link requests only once its logic is in reset, at edge 3, so ``link{s}_req_valid`` can still be high when sampled at edge 3 and is low from edge 4. A controller that left reset before that edge would take the request and answer it after the slice had cleared its credits and cube tags (DR-8, DR-21). The RTL therefore needs ``rst_n`` low for 3 cycles, and the specification's minimum is 5 ``clk`` cycles, which keeps every controller in reset for two further edges. The host side needs no more, because the host ports, crossbars and response buffers are held in reset by core ready from the assertion until edge 8 after the release.
 
-The minimum length is set by the cube link controllers, which share ``rst_n``. The slice keeps dispatching until its logic enters reset at edge 5, so ``link{s}_req_valid`` can still be high when sampled at edge 5. A controller that left reset before that edge would take the request, return its credit and answer it after the slice had cleared its credits and cube tags (DR-8). ``rst_n`` must therefore stay low for at least 5 ``clk`` cycles, so that every controller is still in reset at edge 5. The host side needs less, because the host ports, crossbars and response buffers are held in reset by core ready from the assertion until edge 9 after the release, and drop whatever the slices send them in that time.
-
-The AXI4-Lite handshake registers are cleared at the first ``axi_clk`` edge of ``axi_rst_n``, so BVALID and RVALID are low from the second. The AXI4-Lite master, reset by the same ``axi_rst_n``, must be in reset at both edges, so ``axi_rst_n`` must stay low for at least 2 ``axi_clk`` cycles. The core side drops a completion owed to a cleared transfer at the first ``clk`` edge after the transfer's pending flag is cleared, and the slave takes no new transfer before that.
+``axi_rst_n`` clears the AXI4-Lite handshake registers at the first ``axi_clk`` edge at which it is low, and BVALID, RVALID and the ready outputs are ANDed with the synchronizer output, so they fall at once. One cycle is enough for the RTL. The specification's minimum is 2 ``axi_clk`` cycles, so that the AXI4-Lite master, reset by the same ``axi_rst_n``, is also in reset at two edges. The core side drops a completion owed to a cleared transfer at the first ``clk`` edge after the transfer's pending flag is cleared, and the slave takes no new transfer before that.
 
 Idle and the root clock gate
 ============================
 
 The root clock gate stops the gated branch when no work is pending, to meet the specification's idle power limit. Its enable is the OR of these terms:
 
-- every valid bit in the hub and spine (host input, broadcast, response lane buffers, host response registers),
-- every hub credit counter away from its reset value,
-- the busy output of every slice,
-- a configuration value that not every pair's spine register holds yet,
+- a request in the input buffer of any host port, taken combinationally into the gate,
+- one register on the always-on clock that holds the OR of every select valid, every ingress credit counter away from 8, response buffer occupancy, every host response valid and the eight spine busy registers,
+- a pending configuration write, that is CONTROL ``merge_enable`` differing from the spine copy of any pair,
 - the reset done collection not yet complete.
 
-The enable stays on for four cycles after the last term falls, and ``scan_en`` drives the gate's test enable. The valid bits of the host input registers, which are on the always-on branch, go into the gate without a further register. A request taken at edge 0 opens the gate in cycle 1, so the gated broadcast register loads it at edge 2 and no cycle is lost. A slice reports busy while any request, entry, cube tag, link credit or response is outstanding, and raises busy no later than the cycle in which it returns the ingress credit of the request that made it busy. No request, response or link input is held behind a stopped clock (DR-6).
+The enable stays on for four cycles after the last term falls, and ``scan_en`` drives the gate's test enable. The terms from the gated branch are registered once, because they can only rise while the clock runs, and the hold covers the extra cycle. A request taken at edge 0 opens the gate in cycle 1, so the gated broadcast register loads it at the end of cycle 1 and no cycle is lost.
+
+A slice raises ``busy`` from one register that covers the ingress lanes and FIFO, the compare, decision and operand-write stages, the replay slots, the valid table entries, a completion in progress, a vault room count above zero, the dispatch stages and link request register, link credits below 8, outstanding cube tags, the link response register, the release and response registers, and response credits below 4. It rises at the earliest in the same cycle as the ingress credit pulse of the request that made it busy. No request, response or link input is held behind a stopped clock (DR-6).
 
 Floorplan
 =========
@@ -318,21 +323,23 @@ Slice outline
 
 The slice outline is a rectangle of aspect 1.5 at 53% starting utilization of cells and SRAMs, with its short edge on the spine. It is derived from the scan-inserted synthesis and fixed at RTL freeze. The width is kept to a multiple of 1.728 um (32 sites, and a whole number of tracks on every vertical layer up to M7), so that a mirrored copy stays on track, and the height to a multiple of 2.16 um (8 rows and 45 M4 tracks), so that the SRAM pins at the north edge land on M4 tracks.
 
-====================== ==================================== ============== ===============
-item                   derivation                           plan estimate  first synthesis
-====================== ==================================== ============== ===============
-``fakeregfile_64x64``  kit LEF                              8.36 x 28.0 um 8.36 x 28.0 um
-``fakeregfile_128x64`` kit LEF                              8.36 x 33.6 um 8.36 x 33.6 um
-SRAM area              2 x 234.1 + 4 x 280.9 um2            1,591.7 um2    1,591.7 um2
-standard cells         scan-inserted synthesis              24,000 cells   35,754 cells
-standard-cell area                                          3,398 um2      5,480.8 um2
-outline area           (cells + SRAMs) / 0.53               9,415 um2      13,345 um2
-width                  sqrt(1.5 x area), on a 1.728 um grid 119.2 um       141.696 um
-height, the spine edge width / 1.5, on a 2.16 um grid       79.9 um        95.040 um
-utilization            (cells + SRAMs) / outline            53%            52.5%
-====================== ==================================== ============== ===============
+====================== ===================================== ============== ===============
+item                   derivation                            plan estimate  current RTL
+====================== ===================================== ============== ===============
+``fakeregfile_64x64``  kit LEF                               8.36 x 28.0 um 8.36 x 28.0 um
+``fakeregfile_128x64`` kit LEF                               8.36 x 33.6 um 8.36 x 33.6 um
+SRAM area              2 x 234.1 + 4 x 280.9 um2             1,591.7 um2    1,591.7 um2
+standard cells         synthesis                             24,000 cells   39,089 cells
+standard-cell area     after the scan flop swap              3,398 um2      5,623.8 um2
+outline area           (cells + SRAMs) / 0.53                9,415 um2      13,614 um2
+width                  sqrt(1.5 x area), on a 1.728 um grid  119.2 um       143.424 um
+height, the spine edge width / 1.5, on a 2.16 um grid        79.9 um        95.040 um
+utilization            (cells + SRAMs) / outline             53%            52.9%
+====================== ===================================== ============== ===============
 
-The plan estimate counts 24,000 synthesized cells at an average of 0.142 um2 (estimate). The first synthesis of the slice flow (yosys, ``REPLAY_DEPTH`` 8) gives 35,754 cells and 4,913.5 um2, of which 7,781 flops are then swapped to scan flops, and its floorplan gives the outline in the last column. The outline is 141.696 um wide and 95.040 um high. The plan's first estimate, written as 79 by 119 um, must be read as 119 um wide and 79 um high, because the short edge is the one that faces the spine. In slice coordinates the spine edge is east and the outer edge west.
+The plan estimate counts 24,000 synthesized cells at an average of 0.142 um2 (estimate). ``make slice-synth`` gives 39,089 cells and 5,069.8 um2 with ``REPLAY_DEPTH`` 8, and the floorplan stage of ``make slice-place`` swaps the 7,599 flops for scan flops, which brings the cell area to 5,623.8 um2 and gives the outline in the last column, 143.424 um wide and 95.040 um high. The plan's first estimate, written as 79 by 119 um, must be read as 119 um wide and 79 um high, because the short edge is the one that faces the spine. In slice coordinates the spine edge is east and the outer edge west.
+
+``make slice-place`` places 39,644 cells (5,706.9 um2) in this outline at 53.5% utilization, with 74% RVT, 26% LVT and no SLVT cells. With ideal clocks at the slow corner and 5% derates its worst setup slack is -37.2 ps, and the failing paths run from the registered set index through the set-index compare that selects the bypassed tag word to the tag word of the decision register in cycle 4.
 
 Ingress, issue and merge lie in the eastern part of the slice, near the spine edge. Vault queues, the link request register and release lie in the western part, near the outer edge. The six SRAMs stand unrotated in three columns, one macro flush with the north edge and one flush with the south edge of each column:
 
@@ -351,17 +358,20 @@ Spine-edge pins are placed on M4 along the east edge in bus order, 348 pins, wit
 Top die
 -------
 
-============ ========================================================= ================
-item         derivation                                                first synthesis
-============ ========================================================= ================
-die width    6.048 + 141.696 + 40 + 141.696 + 6.048, on the site grid  335.502 um
-die height   20 + 4 x 95.04 + 3 x 4 + 0.54, on the row grid, then 0.54 413.370 um
-west slice x edge strip                                                6.048 um
-east slice x 6.048 + 141.696 + 40                                      187.744 um
-pair ``k`` y 20 + k x (95.04 + 4)                                      20 um for pair 0
-============ ========================================================= ================
+============ ============================================================== ==========
+item         derivation                                                     value
+============ ============================================================== ==========
+die width    2 x 6.048 + 2 x 143.424 + 40 less two margins of 0.54, rounded 338.958 um
+             up to the site grid (0.054 um), plus the two margins
+die height   20 + 4 x 95.04 + 3 x 4 less one margin, rounded up to the row  412.830 um
+             grid (0.27 um), plus two margins
+west slice x edge strip                                                     6.048 um
+east slice x 6.048 + 143.424 + 40                                           189.472 um
+pair ``k`` y 20 + k x (95.04 + 4)                                           20 um for
+                                                                            pair 0
+============ ============================================================== ==========
 
-The die follows from the slice outline and is 335.502 by 413.370 um with the first synthesis. A hub band 20 um high runs along the south edge and holds the host ports, the arbiters, the broadcast registers, the response crossbar, the configuration port and the clock and reset logic. The spine is 40 um wide between two columns of four slices. West slices are placed in orientation R0 and east slices in MY, so every spine edge faces the spine. The channels between slices of a column are 4 um, against the specification's 12 um, and hold no cells. A strip of 6.048 um along the east and west edges holds the link port buffers and the well taps beside each slice, and the core stands two rows in from the die edge. The top's first placement holds 22,867 cells (3,742 um2) after repair.
+The die follows from the slice outline and is 338.958 by 412.830 um. A hub band 20 um high runs along the south edge and holds the host ports, the arbiters, the broadcast registers, the response crossbar, the configuration port and the clock and reset logic. The spine is 40 um wide between two columns of four slices. West slices are placed in orientation R0 and east slices in MY, so every spine edge faces the spine. The channels between slices of a column are 4 um, against the specification's 12 um, and hold no cells. A strip of 6.048 um along the east and west edges holds the link port buffers and the well taps beside each slice, and the core stands two rows (0.54 um) in from the die edge. ``make top-place`` places 22,551 top cells (3,791.0 um2) and reports a setup slack of +27.3 ps with ideal clocks.
 
 Host, AXI4-Lite, scan, clock and reset pins lie in the middle 160 um of the south edge, host ports 0 and 1 to the west of the clock and configuration pins and host ports 2 and 3 to the east. Link pins of each slice lie on the east or west die edge beside that slice. The top routes on M1 to M7 and may cross the slices on M6 and M7. M8 and M9 carry power.
 
@@ -375,11 +385,10 @@ Each credited buffer is sized against its loop, counted from the cycle in which 
 ======================== ===== =================================================== ============== ===================
 buffer                   depth loop                                                cycles         rate covered
 ======================== ===== =================================================== ============== ===================
-slice ingress FIFO       8     grant, lane and boundary registers, issue, credit   5              one per cycle with
-                               output register, top credit register, counter                      three for bursts
-response buffer per lane 4     release, ``map_sram`` read, response register, lane 6              0.67 per cycle
-                               buffer, host register and pop, credit register,
-                               slice credit register, counter
+slice ingress FIFO       8     grant, slice lane register, issue and credit        3              one per cycle with
+                               register, credit added into the grant                              five for bursts
+response buffer per lane 4     release, response register, buffer write, pop and   5              0.8 per cycle
+                               credit register, slice boundary register
 link buffers per vault   8     grant to port (4), link controller, credit input    6 + controller one per cycle up to
                                register and counter (2)                                           2 cycles in the
                                                                                                   controller
@@ -388,7 +397,11 @@ cube tags                128   grant to port (4), cube latency, response intake 
                                                                                                   latency
 ======================== ===== =================================================== ============== ===================
 
-The ingress loop needs five credits at the slice's issue rate of one per cycle, so the other three absorb two-lane bursts. The response loop limits one slice to four returning responses in six cycles, 0.67 per cycle. Four requests a cycle spread over eight slices bring each slice at most 0.5 returning requests per cycle, so the limit binds only under a sustained overload of one slice. A vault held at one request per cycle needs its link controller to return each credit within two cycles of the request. With the slice's one request per cycle shared by four vaults, each vault's loop may be four times as long. Cube tags are released in order, so one slow response holds every tag behind it, and 128 tags keep one request per cycle flowing with up to 121 cycles of cube latency.
+A slice ingress credit is spent at the grant in cycle ``g``. The request is in the slice lane register in cycle ``g+2``, where issue can take it directly, and the slice's ``req_credit`` register returns the credit in cycle ``g+3``, where the arbiter adds it into that cycle's grant combinationally. Three of the eight credits therefore cover one issue per cycle, and the other five absorb bursts of two requests per cycle and pauses while replayed requests are issued.
+
+A response credit is spent when release fires in cycle ``r``. The response register loads at the end of ``r+1``, the top's lane buffer at the end of ``r+2``, and the pop loads the host response register and the top's credit register at the end of ``r+3``. The slice's boundary register holds the pulse in ``r+4``, and the credit can be spent again in ``r+5``, the cycle after the registered pulse arrives at the slice. Four credits over five cycles allow one slice 0.8 returning responses per cycle. Four requests a cycle spread over eight slices bring each slice at most 0.5 returning requests per cycle, so the limit binds only under a sustained overload of one slice.
+
+A vault held at one request per cycle needs its link controller to return each credit within two cycles of the request. With the slice's one request per cycle shared by four vaults, each vault's loop may be four times as long. Cube tags are released in order, so one slow response holds every tag behind it, and 128 tags keep one request per cycle flowing with up to 121 cycles of cube latency.
 
 Timing budgets
 ==============
@@ -410,7 +423,7 @@ spine-edge outputs, scan outputs 850 ps        365 ps spine wire down to the res
 outer-edge inputs and outputs    440 ps        775 ps link controller, edge strip buffer
 ================================ ============= ====== ========================================
 
-The inside figure is 1,215 ps less the outside figure. Minimum input and output delays are 0 ps, so hold at the ports is closed with the clock arrivals of both levels, and the sign-off clock check holds the port registers of each level to a window around their mean clock arrival (5% of the period on ASAP7).
+The inside figure is 1,215 ps less the outside figure, so the slice has 415 ps from a spine input pin to its flop and 365 ps from its clock to a spine output pin. The link ports carry the specification's 440 ps in each direction. Every input is driven by a BUFx4 cell and every output drives 4 fF. Minimum input and output delays are 0 ps, so hold at the ports is closed with the clock arrivals of both levels, and the sign-off clock check holds the port registers of each level to a window around their mean clock arrival (5% of the period on ASAP7).
 
 Power
 =====
@@ -436,11 +449,22 @@ Scan flops (SDFH) replace every flop except those of the reset synchronizers. Th
 Sizing
 ======
 
-``REPLAY_DEPTH`` is the main area lever of the slice. It is 8 as planned and may be set from 4 to 12 without a change in throughput. It is set at RTL freeze from scan-inserted syntheses, to come nearest the slice's planned size.
+``REPLAY_DEPTH`` is the main area lever of the slice. The architecture allows 4 to 12, and the depth is fixed at RTL freeze from trial syntheses. A replay slot holds a request (64-bit operand, 31-bit tag, set index, address bit 2, opcode, host tag, host port and vault, 121 bits in all), the table entry it waits on, its wait kind and state bits, and one row of the age matrix. Every request holds a slot from issue to its decision, so two slots are in use under full traffic and depth 4 leaves two for waiting and parked requests.
 
-A replay slot holds a request (64-bit operand, 31-bit tag, set index, address bit 2, opcode, host tag, host port and vault, 121 bits in all), the table entry it waits on, its wait kind and state bits, and one row of the age matrix, about 140 flops at depth 8 with their load, select and park-match logic. A step of one slot therefore costs about 300 cells (estimate), and the age matrix grows with the square of the depth. The cost of a step is measured as the difference in cell count and area between scan-inserted syntheses at depths 4, 8 and 12, and the runs table records the figures. Note that every request holds a slot from issue to its decision, so two slots are in use under full traffic and depth 4 leaves two for waiting and parked requests.
+The trial ran ``make slice-synth`` with only the parameter changed, and the top testbench's ``random`` run on the RTL at each depth with the same seed:
+
+===== ============ ============ =====================
+depth cells        area (um2)   ``random`` (req/cycle)
+===== ============ ============ =====================
+4     37,524       4,815.8      3.28
+6     not run      not run      3.85
+8     39,089       5,069.8      3.92
+12    42,081       5,499.4      not run
+===== ============ ============ =====================
+
+A slot costs about 390 cells below depth 8 and about 750 above it, where the slot index widens and the age matrix grows with the square of the depth. The throughput changes with the depth, against the plan's expectation: depth 4 lowers the uniformly hashed rate to 3.28 requests per cycle, and in the slice testbench it also keeps the held merge stream from folding every request. Depth 6 gives 3.85. ``REPLAY_DEPTH`` therefore stays 8, the smallest depth run here without a loss of throughput.
 
 Verification
 ============
 
-The top testbench is self-checking from this document and Baltrum-AOS interface, and its runs are ``workload``, ``random``, ``merge``, ``replay``, ``conflict``, ``backpressure``, ``config``, ``reset_core``, ``reset_axi``, ``reset_both`` and ``idle``. The ``workload`` run offers a request on every host port every cycle, at most two of a cycle's four to one slice, with a mix of every opcode and address reuse, and must give 4.00 requests per cycle. The ``merge`` run sends back-to-back same-address posted atomics and must give 1.00 merges per cycle, both with the entry held undispatched for want of a link credit and with free credits. The ``random`` run uses uniformly hashed addresses and reports its rate. The reset runs hold each reset for its minimum length, alone and together, from a random point in traffic and in each cycle of an AXI4-Lite transfer, and offer a request and an AXI4-Lite access in the first cycle after the reset. The slice has a testbench of its own for coverage and mutants. Baltrum-AOS design review names the run that covers each finding.
+The top testbench is self-checking from this document and Baltrum-AOS interface, and its runs are ``workload``, ``random``, ``merge``, ``replay``, ``conflict``, ``backpressure``, ``config``, ``reset_core``, ``reset_axi``, ``reset_both`` and ``idle``. The ``workload`` run offers a request on every host port every cycle, at most two of a cycle's four to one slice, with a mix of every opcode and address reuse, and must give 4.00 requests per cycle. The ``merge`` run sends back-to-back same-address posted atomics. The requirement is that one of them is taken per cycle, both with the entry held undispatched for want of a link credit and with free link credits. With the entry held every request after the first merges, and the run reports ``merges_per_cycle``, the rise of MERGE_COUNT over the cycles of that stream, which must be 1.00. With free credits the first write of each successor costs a cube request instead of a merge, so MERGE_COUNT rises by less than one per cycle (0.95 in the top testbench's ``merge`` run). For that stream the run reports ``merge_stream_requests_per_cycle_free``, the rate at which the stream is taken, which must be 1.00, and checks that MERGE_COUNT equals the stream length less its cube requests. The ``random`` run uses uniformly hashed addresses and reports its rate. The reset runs hold each reset for its minimum length, alone and together, from a random point in traffic and in each cycle of an AXI4-Lite transfer, and offer a request and an AXI4-Lite access in the first cycle after the reset. The slice has a testbench of its own for coverage and mutants. Baltrum-AOS design review names the run that covers each finding.

@@ -43,7 +43,10 @@ while {[llength $pending] > 0} {
     if {![$iterm isInputSignal]} continue
     set master [[$iterm getInst] getMaster]
     if {[string match BUF* [$master getName]]} {
-      lappend pending [[[$iterm getInst] findITerm Y] getNet]
+      set output [[[$iterm getInst] findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend pending $output
+      }
     } else {
       set has_sinks 1
     }

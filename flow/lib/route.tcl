@@ -31,7 +31,6 @@ report_tns -digits 1
 write_clock_report $build/5_1_global_route.clock.rpt
 
 # detailed route
-set_thread_count 8
 detailed_route -output_drc $build/5_route.drc.rpt -droute_end_iter 64 -verbose 1
 write_db $build/5_route.odb
 

@@ -1227,6 +1227,86 @@ module baltrum_slice_tb;
     drain();
   endtask
 
+  // every way of every set: merges into held entries, then successor rounds
+  // behind dispatched entries, two rounds on each entry
+  task automatic every_way(input int set);
+    logic [39:0] words [4];
+    int vault;
+    int merges_before;
+    int links_before [4];
+    int waited;
+    bit reopened;
+
+    vault = set % 4;
+    for (int way = 0; way < 4; way++) begin
+      words[way] = address_in(set, vault, 3'b000);
+    end
+
+    // held entries in all four ways
+    link.vault_stall[vault] = 1'b1;
+    for (int index = 0; index < LINK_CREDITS; index++) begin
+      send(make(5, address_in((set + 1 + index) % 64, vault, 3'b000), 64'h0, 0));
+    end
+    idle(12);
+    merges_before = merges_total;
+    repeat (3) begin
+      for (int way = 0; way < 4; way++) begin
+        send(make(1, words[way], random_word(), 0));
+      end
+    end
+    idle(8);
+    if (merges_total - merges_before != 8) begin
+      fail($sformatf("set %0d: 12 adds to four held words merged %0d times, 8 expected", set, merges_total - merges_before));
+    end
+    link.vault_stall[vault] = 1'b0;
+    drain();
+
+    // successors behind dispatched entries
+    for (int way = 0; way < 4; way++) begin
+      links_before[way] = link_by_word.exists(words[way][39:3]) ? link_by_word[words[way][39:3]] : 0;
+    end
+    link.vault_stall[vault] = 1'b1;
+    for (int way = 0; way < 4; way++) begin
+      send(make(2 + way, words[way], random_word(), 0));
+    end
+    idle(12);
+    for (int round = 0; round < 2; round++) begin
+      repeat (3) begin
+        for (int way = 0; way < 4; way++) begin
+          send(make(2 + way, words[way], random_word(), 0));
+        end
+      end
+      idle(4);
+      link.vault_stall[vault] = 1'b0;
+
+      // stop the vault again once every reopened entry is on the link
+      waited = 0;
+      reopened = 1'b0;
+      while (!reopened && waited < 200) begin
+        @(negedge clk);
+        waited++;
+        reopened = 1'b1;
+        for (int way = 0; way < 4; way++) begin
+          if (link_by_word[words[way][39:3]] - links_before[way] < round + 2) begin
+            reopened = 1'b0;
+          end
+        end
+      end
+      if (!reopened) begin
+        fail($sformatf("set %0d: successor round %0d never reached the link", set, round));
+      end
+      if (round == 0) begin
+        link.vault_stall[vault] = 1'b1;
+      end
+    end
+    drain();
+    for (int way = 0; way < 4; way++) begin
+      if (link_by_word[words[way][39:3]] - links_before[way] != 3) begin
+        fail($sformatf("set %0d way %0d: two successor rounds gave %0d cube requests, 3 expected", set, way, link_by_word[words[way][39:3]] - links_before[way]));
+      end
+    end
+  endtask
+
   task automatic test_sets();
     logic [39:0] addresses [8];
     logic [39:0] other;
@@ -1296,6 +1376,13 @@ module baltrum_slice_tb;
       end
     end
     drain();
+
+    // every way of every set
+    link.min_latency = 24;
+    link.max_latency = 24;
+    for (int set = 0; set < 64; set++) begin
+      every_way(set);
+    end
   endtask
 
   task automatic test_alternate();

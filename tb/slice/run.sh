@@ -2,7 +2,7 @@
 set -u
 cd "$(dirname "$0")/../.."
 
-build=build/slice_tb
+build=${SLICE_TB_BUILD:-build/slice_tb}
 tests="basic merge merge_free ordering sets alternate outoforder backpressure reset random"
 seed=1
 period_ns=1.25

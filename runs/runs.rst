@@ -1,0 +1,27 @@
+====
+Runs
+====
+
+Each row is one run of a flow stage on the committed RTL of its time. Timing is at the slow corner with 5% derates and ideal clocks until a clock tree exists. Records of the runs that decided something are listed below the table.
+
++-------------------------+----------------+----------+-----------+-----------+----------+-----+---------------------+
+| run                     | stage reached  | WNS (ps) | TNS (ps)  | hold (ps) | overflow | DRC | cell area (um2)     |
++=========================+================+==========+===========+===========+==========+=====+=====================+
+| slice, make slice-synth | synthesis      |          |           |           |          |     | 5,069.8 (39,089)    |
++-------------------------+----------------+----------+-----------+-----------+----------+-----+---------------------+
+| slice, make slice-place | placement      | -37.2    | -3,721.6  | -6.8      | not run  | n/a | 5,706.9 (39,644)    |
++-------------------------+----------------+----------+-----------+-----------+----------+-----+---------------------+
+| top, make top-synth     | synthesis      |          |           |           |          |     | 2,693 (15,374)      |
++-------------------------+----------------+----------+-----------+-----------+----------+-----+---------------------+
+| top, make top-place     | placement      | +61      | 0         | -9.4      | not run  | n/a | 3,791.0 (22,551)    |
++-------------------------+----------------+----------+-----------+-----------+----------+-----+---------------------+
+
+Cell counts are in parentheses. The top's figures leave out the slices, which are timed through the slice's Liberty view written from its placed database. Hold is before any hold repair. Overflow is a global-route figure, and no level has been routed yet.
+
+Records:
+
+- Slice first synthesis and replay depth
+- Slice first placement
+- Top first placement
+
+Pictures: ``slice_place.png`` and ``top_place.png`` (``make pictures``).
