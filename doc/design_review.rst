@@ -2,7 +2,7 @@
 Baltrum-AOS design review
 =========================
 
-The architecture was reviewed before design work by reviewers who had only the requirements and the plan. They worked concrete cases through it and reported the faults they could show, each with its failing case. A second review of the same kind followed the pipeline and ordering changes that the first one caused. Every fix below is part of Baltrum-AOS specification, and every finding has a run that covers it. Runs named ``top run`` belong to the top testbench, ``slice run`` to the slice testbench, and ``make`` targets to the project's scripts, models and flow.
+The architecture was reviewed before design work by reviewers who had only the requirements and the plan. They worked concrete cases through it and reported the faults they could show, each with its failing case. A second review of the same kind followed the pipeline and ordering changes that the first one caused. Every fix below is part of Baltrum-AOS specification. The last column names the run that covers each finding, and says so where that run has not been made yet or no test exists. Runs named ``top run`` belong to the top testbench, ``slice run`` to the slice testbench, and ``make`` targets to the project's scripts, models and flow.
 
 First review
 ============
@@ -38,9 +38,9 @@ First review
 | DR-5   | high     | Request i writes way 0 of set S in cycle 5   | Each request carries its set's whole tag | SRAM model returns unknown     |
 |        |          | while request i+2 reads set S in cycle 3.    | word, and a read that met a write to its | data on a same-word read and   |
 |        |          | The model returns the whole word unknown,    | set takes both ways from the pipeline.   | write in every run, top runs   |
-|        |          | the bypass restores only way 0, and way 1    |                                          | conflict and workload, make    |
-|        |          | compares as unknown: a false miss allocates  |                                          | model, slice run sets          |
-|        |          | a second entry, a false hit merges into      |                                          |                                |
+|        |          | the bypass restores only way 0, and way 1    |                                          | replay (one set with every way |
+|        |          | compares as unknown: a false miss allocates  |                                          | live) and workload, make       |
+|        |          | a second entry, a false hit merges into      |                                          | model, slice run sets          |
 |        |          | another address.                             |                                          |                                |
 +--------+----------+----------------------------------------------+------------------------------------------+--------------------------------+
 | DR-6   | high     | With the clock stopped one read arrives. Its | The gate enable covers every hub and     | top run idle (one request into |
@@ -69,22 +69,22 @@ First review
 |        |          | the core later delivers the old completion   | reset. After axi_rst_n alone the stale   |                                |
 |        |          | to the first new write.                      | completion is dropped.                   |                                |
 +--------+----------+----------------------------------------------+------------------------------------------+--------------------------------+
-| DR-10  | high     | With a short always-on branch and a small    | The always-on branch, the gated branch   | clock-arrival, insertion and   |
-|        |          | axi_clk tree, host input and configuration   | and the axi_clk tree are balanced to one | skew, and hold-buffer area     |
-|        |          | registers sit about 350 ps ahead of the      | insertion target. SRAM clock pins at     | scripts, sign-off clocks check |
-|        |          | gated flops at 450 ps. Skew and the port     | most 25 ps early. Skew split as 40, 40   |                                |
-|        |          | register window fail, and hold fixes on      | and 20 ps.                               |                                |
+| DR-10  | high     | With a short always-on branch and a small    | The always-on branch, the gated branch   | sign-off clocks check at the   |
+|        |          | axi_clk tree, host input and configuration   | and the axi_clk tree are balanced to one | top, and the clock-arrival,    |
+|        |          | registers sit about 350 ps ahead of the      | insertion target. SRAM clock pins at     | skew and hold-buffer area      |
+|        |          | gated flops at 450 ps. Skew and the port     | most 25 ps early. Skew split as 40, 40   | scripts (not yet run, no clock |
+|        |          | register window fail, and hold fixes on      | and 20 ps.                               | tree built)                    |
 |        |          | about 460 host input bits exceed 10% of the  |                                          |                                |
 |        |          | top's cell area.                             |                                          |                                |
 +--------+----------+----------------------------------------------+------------------------------------------+--------------------------------+
-| DR-11  | medium   | The unit tables summed to exactly 26,000 and | Unit tables count synthesized cells      | first synthesis record in the  |
-|        |          | 16,000 synthesized cells, but the            | (24,000 slice, 18,000 top) with about 8% | runs table, cells before and   |
-|        |          | requirement counts placed cells, which add   | for placed buffers. REPLAY_DEPTH is set  | after placement                |
-|        |          | about 1,600 hold, 250 clock and many spine   | from the first scan-inserted synthesis.  |                                |
+| DR-11  | medium   | The unit tables summed to exactly 26,000 and | Unit tables count synthesized cells      | slice synthesis and placement  |
+|        |          | 16,000 synthesized cells, but the            | (24,000 slice, 18,000 top) with about 8% | records in the runs table      |
+|        |          | requirement counts placed cells, which add   | for placed buffers. REPLAY_DEPTH is set  | (39,089 cells synthesized,     |
+|        |          | about 1,600 hold, 250 clock and many spine   | from the first scan-inserted synthesis.  | 39,644 placed)                 |
 |        |          | repeater cells.                              |                                          |                                |
 +--------+----------+----------------------------------------------+------------------------------------------+--------------------------------+
 | DR-12  | medium   | SRAM power alone is about 1.3 W/mm2 over a   | Bumps on a 35 um grid for each rail,     | sign-off ir check at both      |
-|        |          | slice. With 50 um bumps and one source point | sign-off sources are the strap area      | levels                         |
+|        |          | slice. With 50 um bumps and one source point | sign-off sources are the strap area      | levels (not yet run)           |
 |        |          | each, the top's drop was about 2.2% from the | under each 16 um pad. The split is       |                                |
 |        |          | SRAMs alone, against a 1.6% share.           | checked after the first grid run.        |                                |
 +--------+----------+----------------------------------------------+------------------------------------------+--------------------------------+
@@ -102,11 +102,11 @@ Second review
 +--------+----------+----------------------------------------------+------------------------------------------+--------------------------------+
 | id     | severity | failing case                                 | fix                                      | covered by                     |
 +========+==========+==============================================+==========================================+================================+
-| DR-14  | high     | SWAP S to X finds open entry E and goes to   | An entry carries a has-waiter bit, set   | top run conflict (no merge     |
-|        |          | replay. A later ADD to X from the same port  | by the decision that sends a request to  | past a waiter, entry held and  |
-|        |          | then merges into E and is performed before   | replay and seen by the next compare      | with free credits), make       |
-|        |          | the swap, which observes it.                 | through the bypass. No posted atomic     | model, slice run ordering      |
-|        |          |                                              | merges into an entry with a waiter.      |                                |
+| DR-14  | high     | SWAP S to X finds open entry E and goes to   | A posted atomic merges only if no older  | top run conflict (no merge     |
+|        |          | replay. A later ADD to X from the same port  | request waits on the entry, counted from | past a waiter, entry held and  |
+|        |          | then merges into E and is performed before   | the replay queue and the decision        | with free credits), make       |
+|        |          | the swap, which observes it.                 | register at every compare. No has-waiter | model, slice run ordering      |
+|        |          |                                              | bit is stored.                           |                                |
 +--------+----------+----------------------------------------------+------------------------------------------+--------------------------------+
 | DR-15  | high     | With the dispatch read in cycle 7, a merge   | Dispatch reads in cycle 8 and loads the  | top run conflict (second ADD   |
 |        |          | accepted at the compare in the closing cycle | link request register in cycle 9, from   | in each cycle of the first     |
@@ -127,12 +127,12 @@ Second review
 |        |          | younger request to its address can allocate  |                                          | sets                           |
 |        |          | first.                                       |                                          |                                |
 +--------+----------+----------------------------------------------+------------------------------------------+--------------------------------+
-| DR-18  | medium   | Once the first of a same-address ADD stream  | A posted atomic that finds its entry     | top run merge (1.00 merges per |
-|        |          | is dispatched, every later ADD waits in      | closed or dispatched merges into one     | cycle with free credits), make |
-|        |          | replay until the cube answers, so the merge  | successor held in the entry's freed      | model, slice run merge_free    |
-|        |          | rate falls to one per round trip when link   | operand word. On completion the entry is |                                |
-|        |          | credits are free.                            | reopened with that operand and queued    |                                |
-|        |          |                                              | again.                                   |                                |
+| DR-18  | medium   | Once the first of a same-address ADD stream  | A posted atomic that finds its entry     | top run merge (free-credit     |
+|        |          | is dispatched, every later ADD waits in      | closed or dispatched merges into one     | stream taken at one per cycle, |
+|        |          | replay until the cube answers, so the merge  | successor held in the entry's freed      | MERGE_COUNT equal to the       |
+|        |          | rate falls to one per round trip when link   | operand word. On completion the entry is | stream less its cube           |
+|        |          | credits are free.                            | reopened with that operand and queued    | requests), make model, slice   |
+|        |          |                                              | again.                                   | run merge_free                 |
 +--------+----------+----------------------------------------------+------------------------------------------+--------------------------------+
 | DR-19  | medium   | Completing an entry when its response        | An entry completes at in-order release   | top runs replay (out-of-order  |
 |        |          | arrives reads map_sram for the entry, and    | of its cube tag, one map_sram read per   | vault answers into in-order    |
@@ -151,14 +151,61 @@ Two more faults of the plan were found while it was made precise, one in the sli
 +========+==========+==============================================+==========================================+================================+
 | DR-20  | low      | The slice outline was given as 79 by 119 um. | The outline is stated as width by height | make check-floorplan           |
 |        |          | Read as 79 um wide, the long edge faces the  | with the short edge on the spine,        |                                |
-|        |          | spine, against the rule that the short edge  | 141.696 by 95.040 um at the first        |                                |
-|        |          | does.                                        | synthesis. The plan's die width of 290   |                                |
-|        |          |                                              | um already assumed this reading.         |                                |
+|        |          | spine, against the rule that the short edge  | 143.424 by 95.040 um with the present    |                                |
+|        |          | does.                                        | RTL. The plan's die width of 290 um      |                                |
+|        |          |                                              | already assumed this reading.            |                                |
 +--------+----------+----------------------------------------------+------------------------------------------+--------------------------------+
 | DR-21  | high     | rst_n is held low for 2 cycles. The link     | rst_n must stay low for at least 5 clk   | top runs reset_core and        |
-|        |          | controller leaves reset at edge 3, but the   | cycles, so that the controllers are in   | reset_both at the minimum      |
-|        |          | slice keeps dispatching until its logic      | reset at every edge at which a slice can | length                         |
-|        |          | enters reset at edge 5. The controller takes | still send. Stated in the specification, |                                |
-|        |          | the stale requests and later answers cube    | interface and integration notes.         |                                |
-|        |          | tags that the slice no longer holds.         |                                          |                                |
+|        |          | controller leaves reset at edge 3, but a     | cycles, 3 being needed by the RTL, so    | reset_both at 5 cycles with    |
+|        |          | slice can still present a request at edge 3, | that the controllers are in reset at     | the link model reset by rst_n, |
+|        |          | because its logic enters reset only at that  | every edge at which a slice can still    | slice run reset (a cube        |
+|        |          | edge. The controller takes the stale request | send. Stated in the specification,       | request on the link in every   |
+|        |          | and later answers a cube tag that the slice  | interface and integration notes.         | cycle of the reset)            |
+|        |          | no longer holds.                             |                                          |                                |
++--------+----------+----------------------------------------------+------------------------------------------+--------------------------------+
+
+Protocol model findings
+=======================
+
+The protocol models found three faults in the rules as first written, described in Protocol models, Counterexamples. Each became a testbench case.
+
++--------+----------+----------------------------------------------+------------------------------------------+--------------------------------+
+| id     | severity | failing case                                 | fix                                      | covered by                     |
++========+==========+==============================================+==========================================+================================+
+| DR-22  | high     | READ X is dispatched. A second READ X        | The completion counts waiters in the     | top run replay (second READ X  |
+|        |          | compares in the cycle in which the first     | cycle in which it is applied, the replay | swept around the release,      |
+|        |          | one's entry completes and goes to replay.    | queue and a wait still in the decision   | vault answering at once or one |
+|        |          | The completion does not see the wait, frees  | register included, and then holds the    | cycle later), make model       |
+|        |          | the entry, and the second READ is never      | entry.                                   |                                |
+|        |          | answered.                                    |                                          |                                |
++--------+----------+----------------------------------------------+------------------------------------------+--------------------------------+
+| DR-23  | high     | ADD X becomes the first successor of         | A first successor decided in the cycle   | top run replay (ADD X as       |
+|        |          | dispatched READ X while the entry completes. | of the completion decision or of its     | successor around the           |
+|        |          | The completion does not see the successor    | application turns a free into a reopen.  | completion, swept), slice run  |
+|        |          | yet, frees the entry, and the ADD is never   |                                          | ordering (completion against a |
+|        |          | sent.                                        |                                          | first successor, swept), make  |
+|        |          |                                              |                                          | model                          |
++--------+----------+----------------------------------------------+------------------------------------------+--------------------------------+
+| DR-24  | high     | Two READ Y park behind a full set. When a    | The replay queue is kept in global age   | top run conflict (two requests |
+|        |          | way is freed both replay, each matches the   | order, and a compared request is matched | to one word parked behind a    |
+|        |          | other as a parked request to its word and    | only against older parked requests and   | full set, answered in order),  |
+|        |          | parks again, and neither is woken again.     | waiters. A parked request that leaves    | make model                     |
+|        |          |                                              | the queue also wakes the parked requests |                                |
+|        |          |                                              | of its set.                              |                                |
++--------+----------+----------------------------------------------+------------------------------------------+--------------------------------+
+
+Open
+====
+
+One case found while the slice RTL was made precise has no fix and no test yet.
+
++--------+----------+----------------------------------------------+------------------------------------------+--------------------------------+
+| id     | severity | failing case                                 | fix                                      | covered by                     |
++========+==========+==============================================+==========================================+================================+
+| DR-25  | medium   | A waiter takes over a held entry while an    | Open. The takeover decision does not     | no test                        |
+|        |          | older request from the same port to the same | check for older parked requests to its   |                                |
+|        |          | word is parked and stays unissued for the    | word.                                    |                                |
+|        |          | entry's whole lifetime, which needs the      |                                          |                                |
+|        |          | vault queue full at the same time. The       |                                          |                                |
+|        |          | takeover passes the parked request.          |                                          |                                |
 +--------+----------+----------------------------------------------+------------------------------------------+--------------------------------+

@@ -2,7 +2,7 @@
 Baltrum-AOS integration notes
 ==============================
 
-Baltrum-AOS is delivered as one hard block, ``baltrum_top``, of 335.502 by 413.370 um at the first synthesis. Its size is fixed with the slice outline at RTL freeze. It contains eight placed copies of the hardened ``baltrum_slice`` and the hub and spine logic between them. The chip places it between the host's network-on-chip, which meets it at the south edge, and the link controllers of the two memory cubes, which abut its east and west edges. Port formats, credits, ordering rules and reset behaviour are specified in Baltrum-AOS interface.
+Baltrum-AOS is delivered as one hard block, ``baltrum_top``, of 338.958 by 412.830 um with the present slice outline. Its size is fixed with the slice outline at RTL freeze. It contains eight placed copies of the hardened ``baltrum_slice`` and the hub and spine logic between them. The chip places it between the host's network-on-chip, which meets it at the south edge, and the link controllers of the two memory cubes, which abut its east and west edges. Port formats, credits, ordering rules and reset behaviour are specified in Baltrum-AOS interface.
 
 Clocks
 ======
@@ -23,9 +23,9 @@ Resets
 
 ``rst_n`` resets the core domain and ``axi_rst_n`` the AXI4-Lite slave. Both are active low, may be asserted asynchronously, and are released through a two-stage synchronizer inside the block, so the release needs no timing relation to the clocks. ``rst_n`` must stay low for at least 5 ``clk`` cycles and ``axi_rst_n`` for at least 2 ``axi_clk`` cycles, with the clocks running. The two resets may be asserted and released in any order.
 
-The cube link controllers must be reset by the same ``rst_n`` as the block and must be in reset at every ``clk`` edge at which ``rst_n`` is low (DR-8). The slice clears its link credits and cube tags in reset, so a controller that kept its buffers or owed responses across a reset of the block would be overrun or would return responses to reused cube tags. The slice can still send a request up to the fifth ``clk`` edge of the reset, which is why ``rst_n`` must last five cycles. After the reset both ends start with 8 free buffers per vault and nothing outstanding.
+The cube link controllers must be reset by the same ``rst_n`` as the block and must be in reset at every ``clk`` edge at which ``rst_n`` is low (DR-8). The slice clears its link credits and cube tags in reset, so a controller that kept its buffers or owed responses across a reset of the block would be overrun or would return responses to reused cube tags. A slice can still present a request at the third ``clk`` edge of the reset, and the specification's minimum of five cycles keeps the controllers in reset two edges beyond that. After the reset both ends start with 8 free buffers per vault and nothing outstanding.
 
-Host ready stays low from the assertion of ``rst_n`` until the ninth ``clk`` edge after its release, when every slice has finished its reset, and STATUS bit 0 reads 1 from then on. The host network-on-chip needs no reset sequence of its own beyond honouring ready.
+Host ready falls as soon as ``rst_n`` is asserted and rises at the eighth ``clk`` edge after its release, once every slice has finished its reset, so the first request is taken at the ninth edge. The host network-on-chip needs no reset sequence of its own beyond honouring ready.
 
 Host ports
 ==========

@@ -142,7 +142,7 @@ Every cube request, posted ones included, gets exactly one cube response. Vaults
 Slice ports
 ===========
 
-``baltrum_slice`` has one parameter, ``REPLAY_DEPTH`` (8, allowed 4 to 12), which changes area only. Every port is registered at the boundary inside the slice, so each input takes effect one cycle after it is sampled at the pin.
+``baltrum_slice`` has one parameter, ``REPLAY_DEPTH`` (8, allowed 4 to 12). It changes the area, and below 8 also the rate at which the slice takes requests under uniformly hashed traffic. Every port is registered at the boundary inside the slice, so each input takes effect one cycle after it is sampled at the pin.
 
 =========================== ===== ========== =================================================================
 port                        dir   width      content
@@ -182,7 +182,7 @@ bits         spine lane field
 [122:121]    vault
 ============ ==========================================================================
 
-``busy`` rises no later than the cycle in which the slice returns the ingress credit of the request that made it busy, so the top never stops the clock of a slice that holds work.
+``busy`` rises no later than the cycle in which the slice returns the ingress credit of the request that made it busy, so the top never stops the clock of a slice that holds work. A response credit returned on ``rsp_credit`` can be spent in the cycle after its pulse. The slice ignores ``link_rsp_valid`` and ``link_req_credit`` until ``reset_done`` is high.
 
 Credits
 =======
@@ -211,15 +211,18 @@ offset   name               access reset        content
 ======== ================== ====== ============ ================================================================
 0x000    ID                 RO     0x42414C54   constant
 0x004    CONTROL            RW     0x00000001   bit 0 ``merge_enable``, other bits read 0
-0x008    STATUS             RO                  bit 0 every slice has returned reset done, bit 1 the root clock
-                                                gate is enabled, bits [15:8] slice busy, other bits read 0
+0x008    STATUS             RO                  bit 0 core ready (every slice has returned reset done), bit 1
+                                                the root gate enable at the moment of the read, bits [15:8]
+                                                the spine busy register of each slice, other bits read 0
 0x00C    SCRATCH            RW     0x00000000   32 bits, WSTRB honoured
 0x010    REQUEST_COUNT      RO     0            requests accepted on all host ports, wraps
 0x014    RESPONSE_COUNT     RO     0            host responses delivered, wraps
 0x018    MERGE_COUNT        RO     0            merges in all slices, wraps
 ======== ================== ====== ============ ================================================================
 
-The slave takes one transfer at a time. A write is accepted only with AWVALID and WVALID both high, and AWREADY and WREADY rise together for one cycle. When a write and a read are offered together the write goes first. A read or write of any other offset, an offset that is not a multiple of 4 included, and a write to an RO register, is answered with SLVERR and has no effect. A read answered with SLVERR returns zero data. Every other access is answered with OKAY. WSTRB applies to SCRATCH byte by byte, and CONTROL bit 0 is written when WSTRB bit 0 is set. Reset values are restored by ``rst_n`` and never by ``axi_rst_n`` alone.
+The slave takes one transfer at a time. A write is accepted only with AWVALID and WVALID both high, and AWREADY and WREADY rise together for one cycle. When a write and a read are offered in the same idle cycle the write wins. The offset is decoded from all 12 address bits. A read or write of any other offset, an offset that is not a multiple of 4 included, and a write to an RO register, is answered with SLVERR and has no effect. A read answered with SLVERR returns zero data. Every other access is answered with OKAY. SCRATCH honours every WSTRB bit byte by byte, and CONTROL bit 0 is written when WSTRB bit 0 is set. Reset values are restored by ``rst_n`` and never by ``axi_rst_n`` alone.
+
+REQUEST_COUNT counts on the always-on clock, and RESPONSE_COUNT and MERGE_COUNT count on the gated clock. Each counter adds its events through one register stage, so a read can miss the events of the last two or three cycles before the core samples the counter.
 
 MERGE_COUNT counts one for every posted atomic folded into an entry or a successor that already held an operand, so the posted atomics accepted less MERGE_COUNT is the number of cube requests made for them.
 
@@ -233,7 +236,7 @@ The bench checks these rules at the ports.
 3. Responses of one slice leave in dispatch order. Responses of different slices keep no order.
 4. Posted atomics get no host response. READ, SWAP, CAS32 and reserved opcodes get exactly one.
 5. Without contention, a request handshaken at host edge ``k`` is on the link port at edge ``k+10`` at the latest, for every pair, also when the root clock was stopped before it arrived.
-6. The subsystem accepts four requests per cycle for traffic with at most two of a cycle's four to one slice and no sustained overload of one slice. Back-to-back same-address posted atomics merge at one per cycle, both with the entry held undispatched for want of a link credit and with free link credits.
+6. The subsystem accepts four requests per cycle for traffic with at most two of a cycle's four to one slice and no sustained overload of one slice. Back-to-back same-address posted atomics are taken at one per cycle, both with the entry held undispatched for want of a link credit and with free link credits. With the entry held every one after the first merges. With free link credits the first of each successor costs a cube request, so fewer than one merge per cycle is counted.
 
 Requests that meet
 ==================
@@ -249,8 +252,8 @@ ports, one cycle               (lower port first) and are performed at the cube 
                                are granted together. When more than two ports target one slice in a cycle, two
                                are granted in round-robin order and the rest later, and the order between those
                                ports is free.
-posted atomic, open entry      Merged when merging is enabled, the entry is open (not yet granted for dispatch), has
-                               the same opcode and has no waiter.
+posted atomic, open entry      Merged when merging is enabled and the entry is open (not yet granted for dispatch),
+                               has the same opcode, and no older request waits on it or is parked for the same word.
 merge against dispatch         A merge accepted up to the cycle in which the entry is granted for dispatch is part
                                of that entry's cube request. A later posted atomic of the same opcode, with no waiter
                                on the entry, joins one successor, which is sent as the next cube request for the word
@@ -267,15 +270,19 @@ replay against new requests    Replay goes first at issue. A new request to a wo
 set full                       A request whose set holds four valid entries is parked in the replay queue and issued
                                again when a way of that set is freed. Younger requests to the same word wait behind
                                it. No request is lost or held forever while the cube answers.
-replay slots or vault queue    Issue from the ingress FIFO waits until a replay slot and room in the vault queue of
-room exhausted                 the request at its head are free. Requests behind that head wait too, whatever their
-                               vault.
+replay slots or vault queue    Issue from the ingress FIFO waits for a free replay slot, and the requests behind its
+room exhausted                 head wait too, whatever their vault. A request that needs a place in a full vault
+                               queue (a new entry, a takeover or a first successor) is parked in the replay queue and
+                               issued again once its vault has room. Younger requests to its word wait behind it.
+                               Merges need no place and go on.
 cube tags exhausted            With 128 cube requests unreleased, no entry is granted for dispatch until a tag is
                                released. Entries stay open and keep merging. No request is dropped.
 ingress credits at zero        The top grants no request to that slice. The host port holds its request, and
                                ``host{p}_req_ready`` falls once its skid buffer is full.
 link credits at zero           Dispatch to that vault waits. Its entries stay open and keep merging at one per cycle.
-                               Other vaults of the slice are not held while their queues have room.
+                               Once its queue holds eight entries, new entries for that vault are parked in the
+                               replay queue, and other vaults are held only when parked requests have taken every
+                               replay slot.
 response credits at zero       Release in that slice waits, posted requests included. Cube responses are still taken,
                                because tags and data slots are reserved. Dispatch continues until cube tags run out.
 host response ready low        The host response register holds its response unchanged until ready rises. Responses
@@ -284,9 +291,11 @@ host response ready low        The host response register holds its response unc
                                responses of one slice leave in dispatch order. Nothing is lost or duplicated.
 configuration write in traffic A change of ``merge_enable`` reaches every slice within a few cycles, and which
                                requests see the old or the new value is free. The words at the cube are the same
-                               either way. A counter read returns the count of some cycle up to four cycles before
-                               the read, so a read in a quiet period is exact.
+                               either way. A counter read can miss the events of the last two or three cycles, so a
+                               read in a quiet period is exact.
 ============================== ======================================================================================
+
+One case is known to break rule 1 and is open (Baltrum-AOS design review, DR-25). A request that takes over a held entry can pass an older parked request from its port to the same word if that request stays unissued for the whole lifetime of the entry, which needs the vault queue of the word to be full at the same time.
 
 Resets
 ======
@@ -298,10 +307,10 @@ reset               effect
 =================== ==================================================================================================
 ``rst_n`` alone     Resets the hub, spine, slices and configuration registers and restores the register reset values.
                     Requests and responses in flight are discarded and get no response. ``host{p}_req_ready``,
-                    ``AWREADY`` and ``ARREADY`` are low from the assertion until every slice has returned
-                    ``reset_done`` after the release. ``host{p}_rsp_valid`` is low from edge 2. ``link{s}_req_valid``
-                    can stay high until edge 5 and is low from edge 6, and the link controllers, which are in reset
-                    then, drop it. An AXI4-Lite transfer accepted before or during the core reset is answered with
+                    ``AWREADY``, ``WREADY`` and ``ARREADY`` fall as soon as ``rst_n`` is asserted, and stay low until
+                    every slice has returned ``reset_done`` after the release. ``host{p}_rsp_valid`` is low from
+                    edge 2. ``link{s}_req_valid`` can be high when sampled at edge 3 and is low from edge 4, and the
+                    link controllers, which are in reset then, drop it. An AXI4-Lite transfer accepted before or during the core reset is answered with
                     SLVERR and has no effect. Link inputs are ignored until the slice's reset is done. The cube link
                     controllers must be reset by the same ``rst_n``.
 ``axi_rst_n`` alone Resets the AXI4-Lite handshake state only. ``AWREADY``, ``WREADY``, ``ARREADY``, ``BVALID`` and
@@ -316,4 +325,4 @@ both                The union of both. AXI4-Lite ready stays low until the core'
 
 ``rst_n`` must stay low for at least 5 ``clk`` cycles and ``axi_rst_n`` for at least 2 ``axi_clk`` cycles, with the clocks running. The derivation is in Baltrum-AOS specification, Resets.
 
-After ``rst_n`` rises, the synchronizer releases at the second ``clk`` edge and the slices return ``reset_done`` after their reset stages. ``host{p}_req_ready`` rises at the ninth ``clk`` edge after ``rst_n`` rises, and a request offered in that first cycle is taken at the tenth. STATUS bit 0 reads 1 from the eighth edge. ``AWREADY`` or ``ARREADY`` rises at the first ``axi_clk`` edge at which the core is ready and the slave sees a transfer offered, and the transfer takes place at the following edge. After ``axi_rst_n`` alone, the same holds from the second ``axi_clk`` edge after its release.
+After ``rst_n`` rises, the synchronizer releases at the second ``clk`` edge and the slices return ``reset_done`` at the fifth. ``host{p}_req_ready`` rises at the eighth ``clk`` edge after ``rst_n`` rises, and a request offered in that first cycle is taken at the ninth. STATUS bit 0 is 1 from the seventh edge. ``AWREADY`` or ``ARREADY`` rises at the first ``axi_clk`` edge at which the core is ready and the slave sees a transfer offered, and the transfer takes place at the following edge. After ``axi_rst_n`` alone, the same holds from the second ``axi_clk`` edge after its release.

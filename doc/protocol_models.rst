@@ -50,7 +50,7 @@ One host port sends three requests, each a READ, an ADD or a SWAP to one of two 
 
 Each clock rule works from the state before the edge. The compare in cycle 4 sees the table flops and the decision register. The tag word comes from the decision register, else from the request in cycle 6, else from the SRAM read. A tag read that meets an allocation write returns unknown data. An operand read that meets the cycle 6 write of the same way returns unknown data.
 
-The model leaves out more than one host port, set and vault, a second link credit (one entry at most is between closing and the link port), the vault queue reservation at issue (the one vault queue holds every way), the map and data SRAM latency (the table decides completion in the cycle of in-order release instead of two cycles later), the host response path, memory contents (data is checked through order and the combined operand), CAS32 and the posted opcodes other than ADD. The replay queue has two slots against the eight planned. It must hold the two requests in cycles 3 and 4, so the full-queue stall is reached with one waiter in the queue.
+The model leaves out more than one host port, set and vault, a second link credit (one entry at most is between closing and the link port), the vault room check at the compare (the one vault queue holds every way), the map and data SRAM latency (the table decides completion in the cycle of in-order release instead of two cycles later), the host response path, memory contents (data is checked through order and the combined operand), CAS32 and the posted opcodes other than ADD. The replay queue has two slots against the eight planned. It must hold the two requests in cycles 3 and 4, so the full-queue stall is reached with one waiter in the queue.
 
 Runs
 ====
@@ -74,8 +74,8 @@ Every run ends with no error. Each property was seen to fail on a model with one
 ======================================================== =================================================
 rule removed                                             failure reported
 ======================================================== =================================================
-has-waiter condition of a merge (DR-14)                  request overtakes an older request
-has-waiter condition of a successor merge                request overtakes an older request
+waiter condition of a merge (DR-14)                      request overtakes an older request
+waiter condition of a successor merge                    request overtakes an older request
 closing (merge into a closed entry allowed)              request overtakes an older request
 forwarding register at the link register (DR-15)         unknown operand on the cube link
 forwarding register at the merge                         merge combined with unknown operand data
@@ -114,7 +114,7 @@ clock event
       the response of request 0 is released, and the entry, with no waiter recorded, is freed.
 ===== ==============================================================================================
 
-Request 2 is never answered, because its has-waiter bit is written after the completion has decided. The fix is the rule of Baltrum-AOS specification, Completion, that a completion decided in the same cycle as a wait on that entry turns a free into a hold. The model applies it to a wait decided in the same cycle and to a wait still in the decision register, so the entry is held for take-over and the request enters the replay queue ready. The testbench case sweeps the link response of request 0 over the cycles 3 to 6 of request 2 and checks that request 2 is answered with the word after request 0.
+Request 2 is never answered, because its wait reaches the replay queue only after the completion has decided (DR-22). The fix is the rule of Baltrum-AOS specification, Completion, that the completion counts the waiters of the cycle in which it is applied, a wait still in the decision register included, so the entry is held for take-over and the request enters the replay queue ready. The testbench case sweeps the link response of request 0 over the cycles 3 to 6 of request 2 and checks that request 2 is answered with the word after request 0.
 
 Successor in the cycle of completion
 ------------------------------------
@@ -133,7 +133,7 @@ clock event
       successor bit is not yet written, and the entry is freed.
 ===== ==============================================================================================
 
-The ADD of request 2 is never sent to the cube. The same rule of Baltrum-AOS specification, Completion, turns the free into a reopen. The model counts a successor-first decision of the same cycle and one still in the decision register. The specification names only the decision of the same cycle, and it must also cover a decision that has not yet reached the table when the completion is decided. The testbench case sweeps the response of request 0 over the cycles 3 to 6 of request 2 and checks the final word of X and that exactly one more cube request for X carries the ADD.
+The ADD of request 2 is never sent to the cube (DR-23). The rule of Baltrum-AOS specification, Completion, turns the free into a reopen. Like the model, the RTL counts a first successor decided in the cycle of the completion decision and one decided in the cycle in which the completion is applied. The testbench case sweeps the response of request 0 over the cycles 3 to 6 of request 2 and checks the final word of X and that exactly one more cube request for X carries the ADD.
 
 Parked requests matched without age
 -----------------------------------
@@ -151,23 +151,23 @@ step  event
 6     Request 1 replays, matches the parked request 0 and is parked again. Neither is woken again.
 ===== ==============================================================================================
 
-The fix of DR-17 makes younger requests wait behind an older parked one, and the match must be limited to older parked requests. The models take this rule: the replay queue is kept in age order, a request that replays and must wait again keeps its slot, a request from ingress is younger than every queued request, and only parked requests and waiters older than the compared request are matched. The testbench case is the table above, and both READs must be answered in order.
+The fix of DR-17 makes younger requests wait behind an older parked one, and the match must be limited to older parked requests (DR-24). The models take this rule: the replay queue is kept in age order, a request that replays and must wait again keeps its slot, a request from ingress is younger than every queued request, and only parked requests and waiters older than the compared request are matched. The testbench case is the table above, and both READs must be answered in order.
 
 Decisions taken in the models
 =============================
 
-The following points are taken by the models in the form given in Baltrum-AOS specification, Ordering rules and hazards, or are left open there. The slice RTL must follow them or the models must be changed with it.
+The following points are taken by the models in the form given in Baltrum-AOS specification, Ordering rules and hazards. The slice RTL follows them, and where it goes further the difference is stated. A change to any of them must be made in the models too.
 
-- A request waits on an entry from the cycle of its decision. Its replay slot is written with the decision, so a wait in the decision register counts for the has-waiter rule and for completion. A posted atomic merges or forms a successor only when no other request waits on the entry.
+- A request waits on an entry from the cycle of its decision. A wait in the decision register counts for the waiter rule and for completion. In the models a posted atomic merges or forms a successor only when no other request waits on the entry. The RTL counts only waiters older than the compared request, which a merge could overtake. Both compute this from the queue at every compare and store no has-waiter bit.
 - An entry that completes with a successor is reopened, and the requests that wait on it stay waiting until the reopened entry completes.
 - A successor may follow a closed or dispatched entry of any opcode, since the reopened entry carries only the successor. Its first operand write comes after the dispatch read, because a compare that sees the entry closed is at least one cycle after closing.
 - A request that finds an entry held for take-over waits unless it is that entry's oldest waiter, which takes the entry over.
-- A parked request is made ready when an entry of its set is freed. The models do not wake parked requests when another parked request leaves the queue.
+- A parked request is made ready when an entry of its set is freed. The RTL also wakes the parked requests of a set when another parked request of that set leaves the queue, which the models leave out.
 - The dispatch read announced in cycle 7 owns the operand SRAM read port in cycle 8. A merge that would read in that cycle is bounced to the replay queue, ready at once, unless it takes the old operand from the forwarding register. With at most two ways, every way is in one macro in the model.
-- The forwarding register holds the last operand written to any entry. A merge and the link request register take it when it holds their entry, otherwise the SRAM read data.
+- The forwarding register holds the last operand written to any entry. A merge and the link request register take it when it holds their entry, otherwise the SRAM read data. The RTL keeps the last two writes in two forwarding registers, so that a merge two requests behind a write to its entry also skips the read.
 - The compare does not see a closing or dispatch decided in its own cycle. A completion in its own cycle is settled by the rule above.
 
 Results for the review decisions
 ================================
 
-With the completion rule of the specification extended to the decision register, the models find no error in closing with the forwarding register (DR-1, DR-2 and DR-15), the single operand write in cycle 6 (DR-3), take-over by the oldest waiter (DR-4), the whole-set tag bypass (DR-5), the has-waiter rule (DR-14), set-full parking with a reserved replay slot and age-ordered matching (DR-17), successor merging into a closed or dispatched entry with reopen (DR-18), completion at in-order release (DR-19) and the bounce of a merge read. Removing any of these rules gives the failure listed under Runs. The models check order and data, not the merge rate.
+With the completion rule of the specification, the models find no error in closing with the forwarding register (DR-1, DR-2 and DR-15), the single operand write in cycle 6 (DR-3), take-over by the oldest waiter (DR-4), the whole-set tag bypass (DR-5), the waiter rule (DR-14), set-full parking with a reserved replay slot and age-ordered matching (DR-17), successor merging into a closed or dispatched entry with reopen (DR-18), completion at in-order release (DR-19) and the bounce of a merge read. Removing any of these rules gives the failure listed under Runs. The models check order and data, not the merge rate.

@@ -263,7 +263,7 @@ The top tree runs from the root gate up the spine with one tap per pair, reachin
 Hold
 ----
 
-Hold is checked at the fast corner with 10 ps of uncertainty. A flop-to-flop path with no logic holds while the capture clock is late by less than the launch flop's clock-to-output delay less the uncertainty. The kit's LVT scan flop (SDFHx1) has about 30 ps of clock-to-output delay at the fast corner in its Liberty, which leaves about 20 ps. Spine-to-slice port paths can see up to 80 ps between top sinks and slice flops under the skew split, so they carry up to about 60 ps of hold buffers. For the 350 port paths of a slice that is about 1,400 buffers of 0.058 um2, or 1.5% of the slice's cell area (estimate). The always-on branch is matched to the gated one so that the about 460 host input bits need none (DR-10). SRAM inputs, with the clock pin up to 25 ps early, are short by about 5 ps at most against the macros' 50 ps hold (estimate, the SRAM views are typical only). Hold buffers must stay under 10% of cell area at each level.
+Hold is checked at the fast corner with 10 ps of uncertainty. A flop-to-flop path with no logic holds while the capture clock is late by less than the launch flop's clock-to-output delay less the uncertainty. The kit's LVT scan flop (SDFHx1) has about 30 ps of clock-to-output delay at the fast corner in its Liberty, which leaves about 20 ps. Spine-to-slice port paths can see up to 80 ps between top sinks and slice flops under the skew split, so they carry up to about 60 ps of hold buffers. For the 350 port paths of a slice that is about 1,400 buffers of 0.058 um2, or 1.4% of the slice's placed cell area (estimate). The always-on branch is matched to the gated one so that the about 460 host input bits need none (DR-10). SRAM inputs, with the clock pin up to 25 ps early, are short by about 5 ps at most against the macros' 50 ps hold (estimate, the SRAM views are typical only). Hold buffers must stay under 10% of cell area at each level.
 
 Resets
 ======
@@ -371,7 +371,7 @@ pair ``k`` y 20 + k x (95.04 + 4)                                           20 u
                                                                             pair 0
 ============ ============================================================== ==========
 
-The die follows from the slice outline and is 338.958 by 412.830 um. A hub band 20 um high runs along the south edge and holds the host ports, the arbiters, the broadcast registers, the response crossbar, the configuration port and the clock and reset logic. The spine is 40 um wide between two columns of four slices. West slices are placed in orientation R0 and east slices in MY, so every spine edge faces the spine. The channels between slices of a column are 4 um, against the specification's 12 um, and hold no cells. A strip of 6.048 um along the east and west edges holds the link port buffers and the well taps beside each slice, and the core stands two rows (0.54 um) in from the die edge. ``make top-place`` places 22,551 top cells (3,791.0 um2) and reports a setup slack of +27.3 ps with ideal clocks.
+The die follows from the slice outline and is 338.958 by 412.830 um. A hub band 20 um high runs along the south edge and holds the host ports, the arbiters, the broadcast registers, the response crossbar, the configuration port and the clock and reset logic. The spine is 40 um wide between two columns of four slices. West slices are placed in orientation R0 and east slices in MY, so every spine edge faces the spine. The channels between slices of a column are 4 um, against the specification's 12 um, and hold no cells. A strip of 6.048 um along the east and west edges holds the link port buffers and the well taps beside each slice, and the core stands two rows (0.54 um) in from the die edge. ``make top-place`` places 22,551 top cells (3,791.0 um2) and reports a setup slack of +27.2 ps with ideal clocks.
 
 Host, AXI4-Lite, scan, clock and reset pins lie in the middle 160 um of the south edge, host ports 0 and 1 to the west of the clock and configuration pins and host ports 2 and 3 to the east. Link pins of each slice lie on the east or west die edge beside that slice. The top routes on M1 to M7 and may cross the slices on M6 and M7. M8 and M9 carry power.
 
@@ -444,7 +444,7 @@ RVT is the default threshold, LVT serves flops and the clock tree, and SLVT is l
 Test
 ====
 
-Scan flops (SDFH) replace every flop except those of the reset synchronizers. There are 36 chains, chains 0 to 3 in the top and chains ``4+4s`` to ``7+4s`` in slice ``s``. Each chain stays in one clock domain, so none needs a lockup latch. Chain 3 of the top holds the ``axi_clk`` flops and every other chain is clocked by ``clk``. The root gate and the clock gates that synthesis inserts (49 in a slice at the first synthesis) are ICGs with ``scan_en`` on the test enable. Scan shift runs at 100 MHz, with both clocks at 10 ns and ``scan_en`` high.
+Scan flops (SDFH) replace every flop except those of the reset synchronizers. There are 36 chains, chains 0 to 3 in the top and chains ``4+4s`` to ``7+4s`` in slice ``s``. Each chain stays in one clock domain, so none needs a lockup latch. Chain 3 of the top holds the ``axi_clk`` flops and every other chain is clocked by ``clk``. The root gate and the clock gates that synthesis inserts (49 in a slice with ``make slice-synth``) are ICGs with ``scan_en`` on the test enable. Scan shift runs at 100 MHz, with both clocks at 10 ns and ``scan_en`` high.
 
 Sizing
 ======

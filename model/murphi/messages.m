@@ -167,7 +167,7 @@ begin
   entry[w].successor := false;
 end;
 
--- lookup helpers
+-- lookups
 
 function entry_for(a: address_t): way_t;
 begin
