@@ -25,7 +25,7 @@ SLICE_FLOW := flow/baltrum_slice
 SLICE_ENV := FLOW_BUILD=$(SLICE_BUILD) FLOW_SETUP=$(SLICE_FLOW)/setup.tcl
 SLICE_RTL := $(sort $(wildcard rtl/common/*.sv rtl/slice/*.sv))
 SLICE_SDC := constraints/baltrum_slice.func.sdc constraints/baltrum_slice.shift.sdc
-SLICE_SCRIPTS := $(sort $(wildcard $(SLICE_FLOW)/*))
+SLICE_SCRIPTS := $(filter-out $(SLICE_FLOW)/cts.tcl,$(sort $(wildcard $(SLICE_FLOW)/*)))
 
 .PHONY: slice-synth slice-floorplan slice-place slice-abstract slice-views slice-clean
 .PHONY: ci-slice check-floorplan check-floorplan-bad

@@ -11,17 +11,23 @@ Each row is one run of a flow stage on the committed RTL of its time. Timing is 
 +-------------------------+----------------+----------+-----------+-----------+----------+-----+---------------------+
 | slice, make slice-place | placement      | -37.2    | -3,721.6  | -6.8      | not run  | n/a | 5,706.9 (39,644)    |
 +-------------------------+----------------+----------+-----------+-----------+----------+-----+---------------------+
+| slice, make slice-cts   | clock tree     | +1.2     | 0         | +4.6      | not run  | n/a | 6,249.5 (44,960)    |
++-------------------------+----------------+----------+-----------+-----------+----------+-----+---------------------+
+| slice, make slice-route | global route,  |          |           |           | not      | n/a |                     |
+|                         | stopped        |          |           |           | reported |     |                     |
++-------------------------+----------------+----------+-----------+-----------+----------+-----+---------------------+
 | top, make top-synth     | synthesis      |          |           |           |          |     | 2,693 (15,374)      |
 +-------------------------+----------------+----------+-----------+-----------+----------+-----+---------------------+
 | top, make top-place     | placement      | +61      | 0         | -9.4      | not run  | n/a | 3,791.0 (22,551)    |
 +-------------------------+----------------+----------+-----------+-----------+----------+-----+---------------------+
 
-Cell counts are in parentheses. The top's figures leave out the slices, which are timed through the slice's Liberty view written from its placed database. Hold is before any hold repair. Overflow is a global-route figure, and no level has been routed yet.
+Cell counts are in parentheses. The top's figures leave out the slices, which are timed through the slice's Liberty view written from its placed database. Hold is before any hold repair. Overflow is a global-route figure. The slice's first global route was stopped before it printed one, and the top has not been routed.
 
 Records:
 
 - Slice first synthesis and replay depth
 - Slice first placement
 - Top first placement
+- Slice clock tree and first route trial
 
 Pictures: ``slice_place.png`` and ``top_place.png`` (``make pictures``).

@@ -1464,6 +1464,136 @@ module baltrum_tb;
     end
   endtask
 
+  function automatic int requests_to(logic [39:0] address);
+    return link_requests_of.exists(address[39:3]) ? link_requests_of[address[39:3]] : 0;
+  endfunction
+
+  // every way of one set in one slice, held, parked behind and dispatched
+  task automatic fill_set(int slice, int round);
+    int port;
+    int vault;
+    int set;
+    int opcodes [5];
+    int other_opcodes [4];
+    logic [39:0] ways [5];
+    logic [39:0] others [4];
+    logic [39:0] successors [4];
+
+    port = slice % PORTS;
+    vault = (slice + round) % VAULTS;
+    set = $urandom_range(63);
+    for (int i = 0; i < 5; i++) begin
+      opcodes[i] = ADD + (i + slice + round) % 6;
+      ways[i] = place(slice, vault, set, port);
+    end
+    for (int i = 0; i < 4; i++) begin
+      other_opcodes[i] = ADD + (i + 3 * round) % 6;
+      others[i] = place(slice, vault, (set + 32) % 64, port);
+      successors[i] = place(slice, -1, (set + 16) % 64, port);
+    end
+    set_latency(slice, 2, 10);
+
+    // use up the vault's credits outside the two sets
+    set_stall(slice, vault, 1);
+    for (int i = 0; i < LINK_CREDITS; i++) begin
+      send(port, place(slice, vault, (set + 40 + i) % 64, port), READ, '0);
+    end
+    wait_taken(port);
+    wait_credits_gone(slice, vault);
+
+    // The class an allocation writes is read back from the table, past the bypass.
+    for (int i = 0; i < 4; i++) begin
+      send(port, ways[i], opcodes[i], pick_operand(opcodes[i], ways[i]));
+      send(port, others[i], other_opcodes[i], pick_operand(other_opcodes[i], others[i]));
+    end
+    wait_taken(port);
+    cycles(4);
+
+    // Each word comes back two requests after itself and again twelve later, so
+    // the merges take the operand from the forwarding registers and from both
+    // operand srams, and the tag word of the set from the decision two back.
+    // Both sets stay on the stalled vault, so no dispatch read bounces a merge.
+    for (int r = 0; r < 4; r++) begin
+      for (int i = 0; i < 4; i++) begin
+        send(port, ways[i], opcodes[i], pick_operand(opcodes[i], ways[i]));
+        send(port, others[i], other_opcodes[i], pick_operand(other_opcodes[i], others[i]));
+        send(port, ways[i], opcodes[i], pick_operand(opcodes[i], ways[i]));
+      end
+    end
+
+    // a fifth word is parked, and the four held entries keep their class
+    send(port, ways[4], opcodes[4], pick_operand(opcodes[4], ways[4]));
+    wait_taken(port);
+    cycles(4);
+    for (int i = 0; i < 4; i++) begin
+      send(port, ways[i], opcodes[i], pick_operand(opcodes[i], ways[i]));
+    end
+    wait_taken(port);
+    cycles(20);
+    set_stall(slice, vault, 0);
+    drain();
+    for (int i = 0; i < 5; i++) begin
+      if (requests_to(ways[i]) != 1) begin
+        fail($sformatf("slice %0d set %0d: held word %0d went out as %0d cube requests", slice, set, i, requests_to(ways[i])));
+      end
+    end
+    for (int i = 0; i < 4; i++) begin
+      if (requests_to(others[i]) != 1) begin
+        fail($sformatf("slice %0d set %0d: held word %0d went out as %0d cube requests", slice, (set + 32) % 64, i, requests_to(others[i])));
+      end
+    end
+
+    // Successors in every way: the second add finds its entry dispatched, and the
+    // third finds it dispatched again after the reopen.
+    set_latency(slice, 40, 40);
+    for (int i = 0; i < 4; i++) begin
+      send(port, successors[i], ADD, pick_operand(ADD, successors[i]));
+    end
+    cycles(20);
+    for (int i = 0; i < 4; i++) begin
+      send(port, successors[i], ADD, pick_operand(ADD, successors[i]));
+    end
+    cycles(65);
+    for (int i = 0; i < 4; i++) begin
+      send(port, successors[i], ADD, pick_operand(ADD, successors[i]));
+    end
+    drain();
+    for (int i = 0; i < 4; i++) begin
+      if (requests_to(successors[i]) != 3) begin
+        fail($sformatf("slice %0d set %0d: successor word %0d went out as %0d cube requests", slice, (set + 16) % 64, i, requests_to(successors[i])));
+      end
+    end
+    set_latency(slice, 4, 12);
+  endtask
+
+  // Successors in every entry of one slice, eight sets at a time with one vault
+  // per way so that every entry gets a link credit at once.
+  task automatic successor_sweep(int slice);
+    int port;
+    logic [39:0] words [32];
+
+    port = slice % PORTS;
+    set_latency(slice, 80, 80);
+    for (int group = 0; group < 8; group++) begin
+      for (int i = 0; i < 32; i++) begin
+        words[i] = place(slice, i % 4, group * 8 + i / 4, port);
+      end
+      for (int pass = 0; pass < 3; pass++) begin
+        for (int i = 0; i < 32; i++) begin
+          send(port, words[i], ADD, pick_operand(ADD, words[i]));
+        end
+        cycles(60);
+      end
+      drain();
+      for (int i = 0; i < 32; i++) begin
+        if (requests_to(words[i]) != 3) begin
+          fail($sformatf("slice %0d set %0d: successor word %0d went out as %0d cube requests", slice, group * 8 + i / 4, i % 4, requests_to(words[i])));
+        end
+      end
+    end
+    set_latency(slice, 4, 12);
+  endtask
+
   task automatic run_merge();
     logic [39:0] address;
     logic [31:0] merges_before;
@@ -1584,6 +1714,16 @@ module baltrum_tb;
       end
     end
     drain();
+
+    // every slice, twice with other vaults and opcodes
+    for (int round = 0; round < 2; round++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        fill_set(s, round);
+      end
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      successor_sweep(s);
+    end
     require_exact();
     check_memory();
     check_counters();
