@@ -1032,7 +1032,7 @@ module baltrum_tb;
     $display("memory: %0d cube words and %0d model words compared", words_checked, model.memory.num());
   endtask
 
-  // stimulus helpers, all on the falling edge
+  // stimulus, all on the falling edge
   task automatic cycles(int count);
     repeat (count) @(negedge clk);
   endtask
@@ -2392,7 +2392,7 @@ module baltrum_tb;
     check_counters();
   endtask
 
-  // core reset helpers
+  // core reset tasks
   word_address_t reset_words [$];
 
   // hold the host ports with one request per port, to every pair across calls

@@ -4,7 +4,7 @@ Baltrum-AOS is the near-memory atomic offload scheduler between a graph-analytic
 
 ![Top level after placement](runs/top_place.png)
 
-The design is **not signed off**. Both levels are synthesized and placed at full size. Clock trees, routing, GDS and the full sign-off run are the next work.
+The design is **not signed off**. Both levels are synthesized and placed at full size, and the slice has a first clock tree. The slice's first global route did not converge (runs/, slice clock tree and first route trial), so routing, GDS and the full sign-off run are the next work.
 
 ## Targets and results
 
@@ -24,8 +24,8 @@ Figures come from commit `main` as landed, from the run named in each row. Timin
 | SLVT share | at most 28% of cells | 0% slice, 17 cells top | `make slice-place`, `make top-place` |
 | slice cells | plan 26,000 placed | 39,644 placed | `make slice-place` |
 | top cells | plan 18,000 synthesized | 15,374 synthesized, 22,551 placed | `make top-synth`, `make top-place` |
-| clock insertion, skew | 590 ps, 100 ps | not yet built | |
-| hold buffers | under 10% of cell area | not yet built | |
+| clock insertion, skew | 590 ps flat, 100 ps; slice share about 200 ps and 40 ps | slice alone: 249.7 to 342.2 ps, spread 92.5 ps (estimate, placement parasitics) | `make slice-cts` |
+| hold buffers | under 10% of cell area | slice 4.6% (estimate, placement parasitics) | `make slice-cts` |
 | idle standard-cell power | at most 15% of workload | not yet measured | |
 | static IR drop | 2% (0.4% slice, 1.6% top) | not yet measured | |
 
