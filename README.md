@@ -8,13 +8,14 @@ The design is **not signed off**. Both levels are synthesized and placed at full
 
 ## Targets and results
 
-Figures come from commit `main` as landed, from the run named in each row. Timing figures before a clock tree use ideal clocks and rest on the SRAMs' typical-only views, so they are estimates.
+Figures come from commit 8c6dd3e, from the run named in each row. Timing figures before a clock tree use ideal clocks and rest on the SRAMs' typical-only views, so they are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | requests accepted per cycle, workload | 4.00 | 4.00 | top bench, `test=workload` |
 | requests per cycle, uniformly hashed | reported | 3.92 | top bench, `test=random` |
 | same-address merges per cycle | 1.00 | 1.00 | top bench, `test=merge` |
+| mutants caught (sign-off's draw) | 26 of 30, and 14 of 20 in control logic | slice 27 of 30 and 20 of 20, top 27 of 30 and 17 of 20 | `make ci` (sign-off mutants at both levels) |
 | host port to cube link, no contention | at most 10 cycles | 10 cycles, every pair | top bench, `test=idle` |
 | slice setup slack at 1.25 ns, slow corner | 0 ps | -37.2 ps (estimate, placement) | `make slice-place` |
 | top setup slack at 1.25 ns, slow corner | 0 ps | +61 ps (estimate, placement) | `make top-place` |
