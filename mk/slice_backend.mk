@@ -10,7 +10,7 @@ slice-eco: $(SLICE_BUILD)/5_3_eco.odb
 slice-final: $(SLICE_BUILD)/6_final.gds
 
 $(SLICE_BUILD)/cts.stamp: $(SLICE_BUILD)/3_place.odb FORCE
-	$(call stamp,$< $(addprefix flow/lib/,cts.tcl corners.tcl clock_report.tcl platform.tcl rc.tcl dont_use.tcl report.tcl) \
+	$(call stamp,$< $(addprefix flow/lib/,cts.tcl clock_ribs.tcl corners.tcl clock_report.tcl platform.tcl rc.tcl dont_use.tcl report.tcl) \
 	  $(SLICE_SCRIPTS) $(SLICE_FLOW)/cts.tcl $(SLICE_SDC))
 
 $(SLICE_BUILD)/global_route.stamp: $(SLICE_BUILD)/4_cts.odb FORCE

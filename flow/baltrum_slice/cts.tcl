@@ -8,6 +8,10 @@ set clock_buffers {BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
 set clock_cluster_size 12
 set clock_cluster_diameter 16
 
+# Ahead of the tree builder, the port's sinks are split by strip between the SRAM columns and by
+# half, so that no clock net crosses a column outside its channel.
+set pre_cts_script flow/lib/clock_ribs.tcl
+
 # sram clock pins
 set sram_clock_pins {rclk wclk}
 

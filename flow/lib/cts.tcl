@@ -25,6 +25,11 @@ foreach inst [$block getInsts] {
   }
 }
 
+# tree structure set ahead of the tree builder
+if {[info exists pre_cts_script]} {
+  source $pre_cts_script
+}
+
 # clock tree
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
@@ -33,13 +38,15 @@ detailed_placement
 
 # sram clock pins on the register tree
 # each pin joins the leaf net whose buffer is nearest, so it sees about the flops' insertion.
-# Nets that feed only clock gates are no leaves: a pin there came 75 ps ahead of the flops.
+# Only nets that clock flops count as leaves: a pin on a net that feeds only clock gates came
+# 75 ps ahead of the flops, and with the clock ribs two pins joined the gates' tree below its
+# balancing delay buffers and came 60 ps ahead.
 set leaves {}
 set pending [list [$block findNet $clock_port]]
 while {[llength $pending] > 0} {
   set net [lindex $pending end]
   set pending [lrange $pending 0 end-1]
-  set has_sinks 0
+  set flops 0
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set master [[$iterm getInst] getMaster]
@@ -48,35 +55,27 @@ while {[llength $pending] > 0} {
       if {$output ne "NULL"} {
         lappend pending $output
       }
-    } elseif {![string match ICG* [$master getName]]} {
-      set has_sinks 1
+    } elseif {[regexp {^(DFF|SDF)} [$master getName]]} {
+      incr flops
     }
   }
   set driver [$net getFirstOutput]
-  if {$has_sinks && $driver ne "NULL"} {
+  if {$flops >= 2 && $driver ne "NULL"} {
     lappend leaves $net [lrange [$driver getAvgXY] 1 2]
   }
 }
-# Each SRAM's two clock pins (25 fF each in its view) get a buffer of their own beside the nearest
-# leaf buffer, driven from that buffer's input net. Hung on the leaf net itself, they loaded one
+# Each SRAM clock pin (25 fF in the view) gets a buffer of its own at the pin, driven from the
+# input net of the nearest leaf buffer. Hung on the leaf net itself, an SRAM's two pins loaded one
 # leaf with 50 fF more than its neighbours: on the routed floorplan-B slice, clknet_leaf_199 drove
 # 56.2 fF at 91.3 ps, and its 12 flops and the SRAM came last, 106.6 ps after the earliest flop.
-set sram_clock_pins_of {}
-foreach iterm $sram_clock_iterms {
-  dict lappend sram_clock_pins_of [[$iterm getInst] getName] $iterm
-}
 set sram_buffer_index 0
-dict for {sram iterms} $sram_clock_pins_of {
-  set pin_x 0
-  set pin_y 0
-  foreach iterm $iterms {
-    lassign [lrange [$iterm getAvgXY] 1 2] x y
-    set pin_x [expr {$pin_x + $x / [llength $iterms]}]
-    set pin_y [expr {$pin_y + $y / [llength $iterms]}]
-  }
+foreach iterm $sram_clock_iterms {
+  lassign [lrange [$iterm getAvgXY] 1 2] pin_x pin_y
   set best_distance {}
   foreach {net location} $leaves {
     lassign $location x y
+    # with clock ribs, only a leaf in the pin's strip, since a parent net across a column detours
+    if {[info procs strip_of] ne "" && [strip_of $x] != [strip_of $pin_x]} continue
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$best_distance eq "" || $distance < $best_distance} {
       set best_distance $distance
@@ -92,16 +91,13 @@ dict for {sram iterms} $sram_clock_pins_of {
   $buffer_net setSigType CLOCK
   [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $buffer_net
-  foreach iterm $iterms {
-    $iterm connect $buffer_net
-  }
-  lassign [$leaf_buffer getLocation] x y
-  $buffer setLocation $x $y
+  $iterm connect $buffer_net
+  $buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
   $buffer setPlacementStatus PLACED
-  puts [format "sram clock: %s on %s below %s, beside %s (%.1f um from the pins)" $sram $name \
-    [$parent getName] [$leaf_buffer getName] [um $best_distance]]
+  puts [format "sram clock: %s/%s on %s below %s, %.1f um from %s" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] $name [$parent getName] [um $best_distance] [$leaf_buffer getName]]
 }
-# the new buffers stand on their leaf buffers until legalized
+# the new buffers stand on the pins until legalized
 detailed_placement
 
 # timing with the built tree

@@ -14,10 +14,11 @@ read_sdc $sdc_files(func)
 source flow/lib/dont_use.tcl
 
 # routing layers
-# M1 carries the cell pins and rails, so signal routes start on M2. Clock nets keep to M4 and M5,
-# which the tree's estimate assumes (flow/lib/rc.tcl): routed on M2 to M5, floorplan B put 73% of
-# its clock wire on M2 and M3, and the routed slice's flop insertion spread over 111.9 ps at the
-# slow corner, against 49.8 ps at the tree.
+# M1 carries the cell pins and rails, so signal routes start on M2. The clock range binds only the
+# clock nets that drive no register, the tree's upper levels, which the tree's estimate puts on M5
+# (flow/lib/rc.tcl); the global router routes the leaf nets as signal nets on M2 to M5. Routed on
+# M2 to M5 throughout, floorplan B put 73% of its clock wire on M2 and M3, and the routed slice's
+# flop insertion spread over 111.9 ps at the slow corner, against 49.8 ps at the tree.
 set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
 # With 0.5, 0.3 and 0.2 the slice's global route kept its overflow through 50 iterations and
 # began to drop the clock nets' rule. These lower figures converged with no overflow.
