@@ -395,19 +395,19 @@ The plan estimate counts 24,000 synthesized cells at an average of 0.142 um2 (es
 
 ``make slice-place`` places 39,462 cells (5,687.5 um2) in this outline at 53.4% utilization, with 74% RVT, 26% LVT and no SLVT cells, and with ideal clocks at the slow corner and 5% derates its worst setup slack is +4.2 ps. The clock tree of ``make slice-cts`` uses SLVT buffers and brings the slice to 43,929 cells, and the first route to 44,541 (run records Slice SRAM walls and clock buffers, and Slice route, first pass).
 
-Ingress, issue and merge lie in the eastern part of the slice, near the spine edge. Vault queues, the link request register and release lie in the western part, near the outer edge. The six SRAMs stand unrotated in three columns, one macro flush with the north edge and one flush with the south edge of each column:
+Ingress, issue and merge lie in the eastern part of the slice, near the spine edge. Vault queues, the link request register and release lie in the western part, near the outer edge. The six SRAMs stand unrotated in three columns, one macro flush with the north edge and one flush with the south edge of each column (floorplan D, ``flow/baltrum_slice/floorplan.tcl``):
 
-==================== =============== ====================== ====================== ==================
-column               orientation     north                  south                  pins face
-==================== =============== ====================== ====================== ==================
-west edge            MY              ``map_sram``           ``data_sram``          east, release
-50% of the width     MY              ``operand_sram0``      ``tag_sram0``          east, issue
-east edge            R0              ``operand_sram1``      ``tag_sram1``          west, issue
-==================== =============== ====================== ====================== ==================
+==================== =========== =============== ====================== ====================== ==================
+column               x (um)      orientation     north                  south                  pins face
+==================== =========== =============== ====================== ====================== ==================
+west                 15.768      MY              ``map_sram``           ``data_sram``          east, release
+middle               74.088      MY              ``operand_sram0``      ``tag_sram0``          east, issue
+east                 119.448     R0              ``operand_sram1``      ``tag_sram1``          west, issue
+==================== =========== =============== ====================== ====================== ==================
 
-The macros' signal pins are on M4 along one long edge, and the macros block M1 to M4, so each column is a wall that horizontal routes cross only in the channel between its two macros. That channel is 33.4 um high in the eastern columns and 27.8 um in the western one. Two of the columns stand on the slice's edges, so that east-west routes cross one wall only, and the two eastern columns face each other across the issue and merge logic. With the columns at 17%, 50% and 73% of the width, a five-iteration global route of the placed slice overflowed on 4,714 tracks, nearly all of them horizontal over the SRAMs; with the present columns it overflowed on 1,020 (run record Slice SRAM walls and clock buffers).
+The macros' signal pins are on M4 along one long edge, and the macros block M1 to M4. The slice routes on M1 to M5, and M5 runs north-south only, so each column is a wall that west-east routes cross only in the channel between its two macros: y = 33.6 to 61.44 um at the west column and 28.0 to 61.44 um at the other two. The edge columns stand 15.8 um (west) and 15.6 um (east) inside the outline, so that the pins of both edges spread over the full height: the 348 spine-edge pins on the east edge and the 214 outer-edge pins on the west edge, on M4 in bus order, with ``clk`` at mid-height on the spine edge, where the top's tree taps each pair. The strips beyond the edge columns reach the rest of the slice only through the channels. The slice brings its supply pins up on M5. Columns on the edges, with all pins in their channels, left the spine pins one M4 track apart, and five detailed-route passes left 1,044 violations there (run records Slice route on the new floorplan, and Slice on floorplan B routed clean, ECO and clock tree).
 
-Spine-edge pins are placed on M4 in bus order in the channel of the east column, 348 pins at least one track apart, with ``clk`` at mid-height where the top's tree taps each pair. Outer-edge pins are placed on M4 in the channel of the west column, 214 pins. The slice routes on M1 to M5 and brings its supply pins up on M5.
+The slice's clock tree is built in ribs. Ahead of the tree builder, each sink of ``clk`` goes to a rib buffer in the common channel for its strip between or beside the columns and its half of the slice, and a clock gate whose registers lie in more than one strip gets a copy on the same enable for each other strip. The tree builder builds a tree below each rib and each gate and balances them, so that no clock net crosses a column outside the channel. Each SRAM clock pin has a buffer of its own, below a leaf of its strip. Without the ribs, the global route of floorplan D detoured the clock nets that crossed a column and spread the flops' clock over 151.0 ps at the slow corner; with them the spread was 53.2 ps in a trial (run records Slice floorplan D: clock wire at the global route, and Slice clock ribs between the SRAM columns).
 
 Top die
 -------

@@ -117,10 +117,21 @@ Each row is one run of a flow stage on the committed RTL of its time. Timing is 
 | SRAMs on own buffers    | and repair     | after    |           |           |          |     |                     |
 |                         |                | repair   |           |           |          |     |                     |
 +-------------------------+----------------+----------+-----------+-----------+----------+-----+---------------------+
-| slice, floorplan D,     | detailed route,|          |           |           |          |6    |                     |
-| make slice-route        | 16 passes,     |          |           |           |          |after|                     |
-|                         | running        |          |           |           |          |pass |                     |
-|                         |                |          |           |           |          |16   |                     |
+| slice, floorplan D,     | detailed route,|          |           |           |          |5 in |                     |
+| make slice-route        | stopped in     |          |           |           |          |pass |                     |
+|                         | pass 17        |          |           |           |          |17   |                     |
++-------------------------+----------------+----------+-----------+-----------+----------+-----+---------------------+
+| slice, floorplan D,     | clock tree and | -302.3   |           | -0.8      | 6        | n/a |                     |
+| clock ribs, trial F3    | global route,  | before   |           | before    |          |     |                     |
+|                         | no repair      | repair   |           | repair    |          |     |                     |
++-------------------------+----------------+----------+-----------+-----------+----------+-----+---------------------+
+| slice, floorplan D,     | clock tree     | +1.9     | 0         | +4.0      | not run  | n/a |                     |
+| clock ribs, make        |                |          |           |           |          |     |                     |
+| slice-cts (b75d9f3)     |                |          |           |           |          |     |                     |
++-------------------------+----------------+----------+-----------+-----------+----------+-----+---------------------+
+| slice, floorplan D,     | global route   | -318.5 / | -44,544.6 | +5.0      | 2 gcells | n/a | (44,365 placed)     |
+| clock ribs, make        | and repair     | +0.04    | / 0       | after     |          |     |                     |
+| slice-global-route      |                |          |           | repair    |          |     |                     |
 +-------------------------+----------------+----------+-----------+-----------+----------+-----+---------------------+
 | top flow trial on the   | detailed route | -136.5   |           | +5.1      | 0        |2,481| (23,126 placed)     |
 | floorplan-B slice views | (2 passes,     | (scan_en)|           |           |          |after|                     |
@@ -152,5 +163,6 @@ Records:
 - Slice on floorplan B routed clean, ECO and clock tree
 - Top flow trial on the routed slice's views
 - Slice floorplan D: clock wire at the global route
+- Slice clock ribs between the SRAM columns
 
 Pictures: ``slice_place.png``, ``top_place.png``, ``slice_route.png`` and ``top_route.png`` (``make pictures``).
