@@ -133,6 +133,10 @@ Each row is one run of a flow stage on the committed RTL of its time. Timing is 
 | clock ribs, make        | and repair     | +0.04    | / 0       | after     |          |     |                     |
 | slice-global-route      |                |          |           | repair    |          |     |                     |
 +-------------------------+----------------+----------+-----------+-----------+----------+-----+---------------------+
+| slice, floorplan D,     | detailed route,|          |           |           |          | 18, |                     |
+| clock ribs,             | first pass     |          |           |           |          | 783 |                     |
+| DROUTE_END_ITER=0 trial | (22.7 min)     |          |           |           |          |     |                     |
++-------------------------+----------------+----------+-----------+-----------+----------+-----+---------------------+
 | top flow trial on the   | detailed route | -136.5   |           | +5.1      | 0        |2,481| (23,126 placed)     |
 | floorplan-B slice views | (2 passes,     | (scan_en)|           |           |          |after|                     |
 |                         | running)       |          |           |           |          |pass |                     |

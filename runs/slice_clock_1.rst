@@ -91,4 +91,11 @@ In the flow
 |                            | outside its channel                                           |
 +----------------------------+---------------------------------------------------------------+
 
+A first pass of detailed route on the stage's database (``flow/lib/route.tcl`` with ``DROUTE_END_ITER=0`` in a build folder of its own, eight threads) took 22.7 min and left 18,783 violations, against 27.2 min and 19,976 for floorplan D's first pass before the ribs. Most are end-of-line keep-outs on M2 (4,566), rechecks, M3 spacing (2,014) and M2 shorts (1,344): the ribs take the clock out of the detours, but M2 stays the crowded layer.
+
+Insertion
+---------
+
+The latest register clock pin comes at 362.4 ps at the slow corner at the global route, against 384.3 ps with the stock tree on the same floorplan, but against 295.4 ps on the frozen-RTL layout, whose slice the last flat run used. That flat run read 572.7 ps to the latest pin, so the top added about 277 ps; with this slice in its place the flat insertion would come near 640 ps against the specification's 590 ps (an estimate from global-route parasitics). The ribs add a level, and the builder delays the shallower trees to the deepest one, that of the 1,398 registers of the west core's north half. One more trial (F4) cut the strips into twelve ribs of at most 26 um, the largest of 749 sinks: its global route read 297.6 to 354.1 ps (56.6 ps), against 318.4 to 362.4 ps (44.0 ps) for the committed ribs before repair. It gained 8.3 ps at the latest pin for 12.6 ps more spread, and was not taken. The slice's insertion stays open under the flat clock limits.
+
 Floorplan D's detailed route on the tree before the ribs was stopped in its 17th pass, after 4 h 50 min at eight threads, with five markers, and no routed database was kept. The database of this stage has not been routed yet.
