@@ -16,6 +16,7 @@ set lefs [concat $lef_dir/asap7_tech_1x_201209.lef \
 file mkdir [file dirname $report_file]
 set report [open $report_file w]
 set failed 0
+set measured {}
 proc result {verdict text} {
   global report failed
   if {$verdict eq "FAIL"} {
@@ -51,11 +52,16 @@ foreach level $levels {
   set hold_area 0.0
   set hold_masters {}
   set other_types {}
+  set blocks {}
   set units [$block getDbUnitsPerMicron]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set type [$master getType]
-    if {$type in {BLOCK CORE_SPACER CORE_WELLTAP}} continue
+    if {$type eq "BLOCK"} {
+      dict incr blocks [$master getName]
+      continue
+    }
+    if {$type in {CORE_SPACER CORE_WELLTAP}} continue
     if {$type ni {CORE CORE_TIEHIGH CORE_TIELOW CORE_ANTENNACELL}} {
       dict incr other_types "$type [$master getName]"
       continue
@@ -92,6 +98,49 @@ foreach level $levels {
   set verdict [expr {$share <= $limit_pct ? "PASS" : "FAIL"}]
   result $verdict [format "%s hold buffer area %.2f%% of cell area (%d hold cells, %.2f of %.2f um2, limit %s%%)" \
     $name $share $hold_cells $hold_area $cell_area $limit_pct]
+  dict set measured $name [list $hold_cells $hold_area $cell_area $blocks]
+}
+
+# whole design
+# A level that places copies of another measured level counts each copy's cells and hold buffers
+# with its own. With more than one level given, exactly one must hold all the others.
+set names [dict keys $measured]
+if {[llength $levels] > 1 && [llength $names] < [llength $levels]} {
+  result FAIL "whole design: not measured, since a level above could not be counted"
+} elseif {[llength $levels] > 1} {
+  set tops {}
+  foreach name $names {
+    set placed [lindex [dict get $measured $name] 3]
+    set complete 1
+    foreach other $names {
+      if {$other ne $name && ![dict exists $placed $other]} {
+        set complete 0
+      }
+    }
+    if {$complete} {
+      lappend tops $name
+    }
+  }
+  if {[llength $tops] != 1} {
+    result FAIL "whole design: no level places every other level ([join $names {, }])"
+  } else {
+    set top [lindex $tops 0]
+    lassign [dict get $measured $top] hold_cells hold_area cell_area placed
+    set parts [list "$top once"]
+    foreach name $names {
+      if {$name eq $top} continue
+      set copies [dict get $placed $name]
+      lassign [dict get $measured $name] block_hold_cells block_hold_area block_cell_area
+      incr hold_cells [expr {$copies * $block_hold_cells}]
+      set hold_area [expr {$hold_area + $copies * $block_hold_area}]
+      set cell_area [expr {$cell_area + $copies * $block_cell_area}]
+      lappend parts "$name $copies times"
+    }
+    set share [expr {100.0 * $hold_area / $cell_area}]
+    set verdict [expr {$share <= $limit_pct ? "PASS" : "FAIL"}]
+    result $verdict [format "whole design hold buffer area %.2f%% of cell area (%s: %d hold cells, %.2f of %.2f um2, limit %s%%)" \
+      $share [join $parts ", "] $hold_cells $hold_area $cell_area $limit_pct]
+  }
 }
 
 close $report

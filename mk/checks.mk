@@ -69,6 +69,8 @@ hold-area:
 # Each check must reject its bad input with exit status 1, and for the faults listed. The bad design
 # is one slice copy whose timing view leaves out twelve buffers of clock delay in front of its sinks,
 # whose SRAMs have their clock pins alone connected, and a top register whose clock pin is tied off.
+# The bad hold-area design places two copies of a block heavy with hold buffers and of an inverter
+# named as one.
 FLAT_BAD := FLAT_DIR=$(TIMING_BUILD)/flat_bad FLAT_MODES=func FLAT_SLICES=u_slice0 \
   FLAT_TOP_NETLIST=tests/cases/flat_bad_top.v FLAT_TOP_SPEF=tests/cases/flat_bad_top.spef \
   FLAT_SLICE_NETLIST=tests/cases/flat_bad_slice.v FLAT_SLICE_SPEF=tests/cases/flat_bad_slice.spef \
@@ -77,7 +79,8 @@ FLAT_BAD := FLAT_DIR=$(TIMING_BUILD)/flat_bad FLAT_MODES=func FLAT_SLICES=u_slic
 FLAT_BAD_FAULTS := "FAIL hold func SS flat" "FAIL hold func FF flat" "FAIL crossing hold func FF into slices" \
   "FAIL view hold func FF into slices" "FAIL constrained flat func FF" "FAIL clocks flat func FF"
 CLOCK_BAD_FAULTS := "FAIL skew" "FAIL no clock edge reaches 1: stopped_reg/CLK"
-HOLD_BAD_FAULTS := "FAIL hold_area_bad hold buffer area" "FAIL hold_area_bad: 1 hold cells are INVx1_ASAP7_75t_R"
+HOLD_BAD_FAULTS := "FAIL hold_area_bad hold buffer area" "FAIL hold_area_bad: 1 hold cells are INVx1_ASAP7_75t_R" \
+  "FAIL whole design hold buffer area"
 
 # the bad-input log must hold every listed fault, and the check must have exited with 1
 define expect_faults
@@ -105,6 +108,7 @@ clock-arrivals-bad:
 
 hold-area-bad:
 	@mkdir -p $(TIMING_BUILD)
-	@HOLD_LEVELS=hold_area_bad=tests/cases/hold_area_bad.def HOLD_REPORT=$(TIMING_BUILD)/hold_area_bad.rpt \
+	@HOLD_LEVELS="hold_area_bad=tests/cases/hold_area_bad.def hold_area_bad_top=tests/cases/hold_area_bad_top.def" \
+	  HOLD_EXTRA_LEFS=tests/cases/hold_area_bad_block.lef HOLD_REPORT=$(TIMING_BUILD)/hold_area_bad.rpt \
 	  openroad -threads 1 -no_init -exit checks/hold_area.tcl > $(TIMING_BUILD)/hold_area_bad.log 2>&1; \
 	$(call expect_faults,$(TIMING_BUILD)/hold_area_bad.log,$(HOLD_BAD_FAULTS))
