@@ -13,6 +13,12 @@ note() {
   echo "$*" | tee -a "$summary"
 }
 
+# one line a step in the stage-time list, as the flow stages write theirs
+timed() {
+  local name=$1 start=$2
+  echo "$(date -u +%FT%TZ) $name $(( $(date +%s) - start )) s" >> build/stage_times.txt
+}
+
 # flow
 # the views follow the routed slice, so they are made by a make of their own once it exists
 for goal in slice-final slice-views top-final; do
@@ -27,7 +33,9 @@ done
 
 # sign-off, both levels side by side
 for level in baltrum_slice baltrum_top; do
-  signoff run signoff/$level.toml --out build/signoff/$level -j 4 > "$results/signoff_$level.log" 2>&1 &
+  ( start=$(date +%s)
+    signoff run signoff/$level.toml --out build/signoff/$level -j 4 > "$results/signoff_$level.log" 2>&1
+    timed "$level signoff" "$start" ) &
 done
 wait
 for level in baltrum_slice baltrum_top; do
@@ -43,7 +51,11 @@ done
 # a miss counts as open only when signoff/pending lists it under its key
 for check in flat-timing clock-arrivals hold-area slvt-share idle-power four-state scan-shift; do
   key=${check//-/_}
-  if make "$check" > "$results/$key.log" 2>&1; then
+  start=$(date +%s)
+  make "$check" > "$results/$key.log" 2>&1
+  check_status=$?
+  timed "check $check" "$start"
+  if [ $check_status -eq 0 ]; then
     note "PASS $check"
   elif grep -q "^$key[[:space:]]" signoff/pending; then
     note "OPEN $check (signoff/pending: $key)"
