@@ -75,24 +75,36 @@ First review
 |        |          | gated flops at 450 ps. Skew and the port     | most 25 ps early. Skew split as 40, 40   | clock 294.5 ps at SS and 186.4 |
 |        |          | register window fail, and hold fixes on      | and 20 ps.                               | ps at FF, skew 38.7 ps, port   |
 |        |          | about 460 host input bits exceed 10% of the  |                                          | skew 14.9 ps, clock slew 34.3  |
-|        |          | top's cell area.                             |                                          | ps at TT, passes) and the      |
-|        |          |                                              |                                          | hold-area check on its final   |
-|        |          |                                              |                                          | database (4.10%, passes); top, |
-|        |          |                                              |                                          | on its last layout: sign-off   |
-|        |          |                                              |                                          | clocks check (record Top       |
-|        |          |                                              |                                          | sign-off on the frozen RTL:    |
-|        |          |                                              |                                          | insertion 572.7 ps at SS,      |
-|        |          |                                              |                                          | passes; 133.75 ps clock slew   |
-|        |          |                                              |                                          | on 11 always-on pins, open),   |
-|        |          |                                              |                                          | make clock-arrivals (skew      |
-|        |          |                                              |                                          | 121.1 ps at FF, open) and make |
-|        |          |                                              |                                          | hold-area (top 11.70%, open)   |
+|        |          | top's cell area.                             |                                          | ps at TT, passes) and make     |
+|        |          |                                              |                                          | hold-area on its final         |
+|        |          |                                              |                                          | database (4.10%, passes); top  |
+|        |          |                                              |                                          | on the signed-off slice:       |
+|        |          |                                              |                                          | sign-off clocks check in a     |
+|        |          |                                              |                                          | partial run (record Top route  |
+|        |          |                                              |                                          | on the signed-off slice: clock |
+|        |          |                                              |                                          | skew 79.8 ps, port skew 39.2   |
+|        |          |                                              |                                          | ps, clock slew 28.7 ps,        |
+|        |          |                                              |                                          | passes) and hold buffers at    |
+|        |          |                                              |                                          | 6.87% of cell area at its      |
+|        |          |                                              |                                          | clock tree (record Top global  |
+|        |          |                                              |                                          | route on the floorplan-D slice |
+|        |          |                                              |                                          | views); make clock-arrivals    |
+|        |          |                                              |                                          | and make hold-area not yet run |
+|        |          |                                              |                                          | on the present top, open       |
 +--------+----------+----------------------------------------------+------------------------------------------+--------------------------------+
 | DR-11  | medium   | The unit tables summed to exactly 26,000 and | Unit tables count synthesized cells      | make slice-synth (39,090 cells |
 |        |          | 16,000 synthesized cells, but the            | (24,000 slice, 18,000 top) with about 8% | synthesized) and the record    |
 |        |          | requirement counts placed cells, which add   | for placed buffers. REPLAY_DEPTH is set  | Slice sign-off on floorplan D  |
 |        |          | about 1,600 hold, 250 clock and many spine   | from the first scan-inserted synthesis.  | (44,755 routed, 14.5% more,    |
-|        |          | repeater cells.                              |                                          | against the 8% allowed)        |
+|        |          | repeater cells.                              |                                          | against the 8% allowed); top:  |
+|        |          |                                              |                                          | 16,304 cells synthesized       |
+|        |          |                                              |                                          | (record Top flow trial on the  |
+|        |          |                                              |                                          | routed slice's views) and      |
+|        |          |                                              |                                          | 27,975 after its detailed      |
+|        |          |                                              |                                          | route on the signed-off        |
+|        |          |                                              |                                          | slice's views (runs table,     |
+|        |          |                                              |                                          | record Top route on the        |
+|        |          |                                              |                                          | signed-off slice)              |
 +--------+----------+----------------------------------------------+------------------------------------------+--------------------------------+
 | DR-12  | medium   | SRAM power alone is about 1.3 W/mm2 over a   | Bumps on a 35 um grid for each rail,     | sign-off ir check at both      |
 |        |          | slice. With 50 um bumps and one source point | sign-off sources are the strap area      | levels: slice 0.39971% VDD and |
@@ -103,9 +115,16 @@ First review
 |        |          |                                              |                                          | on floorplan D, on the grid    |
 |        |          |                                              |                                          | redesigned in the record Slice |
 |        |          |                                              |                                          | floorplan from its flow); top  |
-|        |          |                                              |                                          | 4.96% and 5.19% on its last    |
-|        |          |                                              |                                          | layout (record Top sign-off on |
-|        |          |                                              |                                          | the frozen RTL), open          |
+|        |          |                                              |                                          | 4.96% and 5.19% on the first   |
+|        |          |                                              |                                          | grid that sign-off measured    |
+|        |          |                                              |                                          | (record Top sign-off on the    |
+|        |          |                                              |                                          | frozen RTL), then redesigned;  |
+|        |          |                                              |                                          | the present top grid 0.10% on  |
+|        |          |                                              |                                          | each rail in the flow's own    |
+|        |          |                                              |                                          | analysis (estimate, record Top |
+|        |          |                                              |                                          | flow trial on the routed       |
+|        |          |                                              |                                          | slice's views), not yet judged |
+|        |          |                                              |                                          | by sign-off, open              |
 +--------+----------+----------------------------------------------+------------------------------------------+--------------------------------+
 | DR-13  | medium   | With one request lane per slice, uniformly   | Each slice takes two requests a cycle.   | top runs workload (4.00        |
 |        |          | hashed traffic from four ports stalls on     | The workload's traffic is stated, and    | requests per cycle) and random |

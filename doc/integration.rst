@@ -4,26 +4,34 @@ Baltrum-AOS integration notes
 
 Baltrum-AOS is delivered as one hard block, ``baltrum_top``, of 338.958 by 412.830 um. It contains eight placed copies of the hardened ``baltrum_slice`` (143.424 by 95.040 um each) in two columns beside a 40 um spine, and the hub and spine logic between them. The chip places the block between the host's network-on-chip, which meets it at the south edge, and the link controllers of the two memory cubes, which abut its east and west edges. Port formats, credits, ordering rules and reset behaviour are specified in Baltrum-AOS interface, and the clock, reset and floorplan design in Baltrum-AOS specification.
 
-The design is not signed off. The open items stand with their figures in the project's pending list, and the README gives the current results. The hand-off described here is built from the best routed databases of both levels, whose detailed routes were stopped before they were clean.
+Sign-off state
+==============
+
+``baltrum_slice`` is signed off. ``signoff run`` gives SIGNOFF PASS on floorplan D, and the slice's figures in these notes are final (run record Slice sign-off on floorplan D).
+
+``baltrum_top`` is not signed off. Built on the signed-off slice's views, it routes with no violation, and its three ECO stages and its final stage have run. A partial sign-off of that final database passed routing, clocks and parasitics and found two hold misses at host ports and nine driver pins over the slew limit, whose causes were fixed in the second ECO round, which has not been routed again. On that database the register clock arrives at 469.2 ps on average at the slow corner and 302.9 ps at the fast one, with 79.8 ps of clock skew and 39.2 ps of port skew (run record Top route on the signed-off slice). The top's other figures below come from the run named beside each, and the open items stand with their figures in the project's pending list. The top's sign-off replaces all of them.
 
 Pins
 ====
 
-Pin positions below are taken from the hand-off abstract of the top (``make handoff-views``), whose coordinates are in um from the block's lower left corner. The abstract is the reference for exact shapes.
+Pin positions below are those of the top's floorplan in the present flow (``make top-floorplan``, as built for the run record Top global route on the floorplan-D slice views), in um from the block's lower left corner. Each group lies in the region that the flow gives it. The hand-off abstract is the reference for exact shapes.
 
 ============================================ ====== ===== ====================================================
 pins                                         side   layer place
 ============================================ ====== ===== ====================================================
 ``host0_*``                                  south  M5    x = 89.5 to 123.5
-``host1_*``                                  south  M5    x = 123.6 to 157.4
-``clk``, ``axi_clk``, ``rst_n``,             south  M5    x = 157.5 to 181.4
+``host1_*``                                  south  M5    x = 123.6 to 157.5
+``clk``, ``axi_clk``, ``rst_n``,             south  M5    x = 157.5 to 181.5, ``clk`` at x = 172.2
 ``axi_rst_n``, ``scan_*``, ``s_axi_*``
 ``host2_*``                                  south  M5    x = 181.5 to 201.8
 ``host3_*``                                  south  M5    x = 215.5 to 235.8
-``link{s}_*``, s = 0, 2, 4, 6                west   M4    about 20 um at mid-height of slice s
-``link{s}_*``, s = 1, 3, 5, 7                east   M4    about 20 um at mid-height of slice s
+``link{s}_*``, s = 0, 2, 4, 6                west   M4    along slice s, from about 1.5 um above its lower
+                                                          edge to about 1.5 um below its upper edge
+``link{s}_*``, s = 1, 3, 5, 7                east   M4    as on the west edge
 ``VDD``, ``VSS``                             top    M9    straps under the bump pads (see Supply and bumps)
 ============================================ ====== ===== ====================================================
+
+The slices of pairs 0 to 3 start at y = 20.0, 119.0, 218.1 and 317.1 um and are 95.04 um high. Each host port has 212 pins and each cube link 214.
 
 Slice ``2k`` lies west of the spine and slice ``2k+1`` east of it, in pair ``k``, and pair 0 is nearest the south edge. The block routes signals on M1 to M7 and uses M8 and M9 for power, so chip-level signal routing must not cross it.
 
@@ -42,12 +50,14 @@ clock         period    relation
 
 There are no other clocks. The block times every path between ``clk`` and ``axi_clk`` as a synchronous path and has no synchronizer on them, so any phase error between the two pins comes straight out of those paths' margins. In scan shift both clocks run at 10 ns with ``scan_en`` high. Both clocks must run during the resets and whenever the block is used. The block stops its own gated branch when it is idle, so the chip needs no clock gate in front of it.
 
-Inside the block both clocks are balanced to one insertion target. The specification's limits are 590 ps from the ``clk`` pin to every flop and SRAM clock pin, flat across both levels, and 100 ps of skew. The chip's clock tree balances the host network-on-chip against the block's insertion, which the table below gives for every group of sinks.
+Inside the block both clocks are balanced to one insertion target. The specification's limits are 590 ps from the ``clk`` pin to every flop and SRAM clock pin, flat across both levels, and 100 ps of skew. The chip's clock tree balances the host network-on-chip against the block's insertion, which the table below gives for every group of sinks. Until that table is written on the released layout, section Sign-off state gives the present top's mean register clock.
 
 Clock-arrival table
 -------------------
 
 Arrivals are measured on flat timing of both final netlists with their extracted parasitics (``make clock-arrival-table``), in the functional mode at the slow and fast corners with 5% OCV. A group's minimum and maximum are the late arrivals from the ``clk`` or ``axi_clk`` pin of ``baltrum_top`` at its first and last sink, and its skew is their difference. The clock port row of a slice gives the arrival at the first loads of ``clk`` inside that slice. SRAM clock pins are counted by class (``rclk`` and ``wclk`` of the two macros of each class), and top-level flops by their unit in the hub and spine.
+
+The table included here was written on the databases named in its first line, which are the layouts of the frozen RTL (run records Slice on the frozen RTL, routed to GDS, and Top on the frozen RTL, routed to GDS). They predate slice floorplan D and the top's present clock tree, and their routes were not clean, so neither the table nor the check results below it describe the released layout. ``make handoff`` writes the table again from the final databases.
 
 .. include:: generated/clock_arrivals.rst
 
@@ -75,7 +85,7 @@ Ports
 interface                    outside delay  note
 ============================ ============== =================================================================
 host request and response    550 ps         valid/ready on ``clk``, every output from a flop and every input
-                                            registered; the routers lie beyond the spine end
+                                            registered, with the routers beyond the spine end
 cube links                   440 ps         on ``clk``, the link controllers abut the block
 AXI4-Lite                    1.25 ns        on ``axi_clk``, one transfer at a time, AWVALID and WVALID
                                             together for a write
@@ -95,11 +105,11 @@ Slice port budgets
 
 Every slice port is registered at the boundary, so each path across it is a flop, a wire and a flop, and it has the period less the setup uncertainty (1,215 ps in the functional mode). The slice's constraints give most of it to the top, which has the spine to cross: 800 ps to spine-edge inputs and 850 ps to spine-edge outputs, leaving 415 ps and 365 ps inside the slice. The cube link ports carry the specification's 440 ps. Minimum delays are 0 ps, so hold at the ports rests on the clock arrivals of both levels.
 
-The tables are written by ``make port-budgets``. The first two come from the slice's hand-off SDC, which is the committed constraints as OpenSTA reads them. The third sets the figure that the routed top gives beside each budget, from the top's final database and parasitics and the slice's Liberty view of the same corner, one OpenROAD session per mode and corner. Each figure counts from the slice's mean register clock arrival, taken as the arrival at the slice's clock pin in the top (midway between early and late) plus the slice's own mean insertion from its pin, measured on its final database at the same corner. For an input the maximum figure is the latest data arrival at the slice pin and the minimum figure the earliest. For an output the maximum figure is the period less the setup uncertainty and less the time by which the top needs the data for setup, and the minimum figure is the hold uncertainty less the time after which the top can take new data. A maximum figure above its budget is marked (over), a minimum figure below its budget (short). Every group is the worst bit of all eight slices, and bits with no path in a mode (reserved and unread bits, and ``scan_en``, which is held constant in both modes) are counted in the note. The shift mode uses the functional mean insertion of the slice, since the tree is the same.
+The tables are written by ``make port-budgets``. The first two come from the slice's hand-off SDC, which is the committed constraints as OpenSTA reads them, and they hold for the released slice, whose constraints have not changed since. The third sets the figure that the routed top gives beside each budget, from the top's final database and parasitics and the slice's Liberty view of the same corner, one OpenROAD session per mode and corner. Like the clock-arrival table, it was last written on the frozen-RTL layouts and does not describe the released layout. Each figure counts from the slice's mean register clock arrival, taken as the arrival at the slice's clock pin in the top (midway between early and late) plus the slice's own mean insertion from its pin, measured on its final database at the same corner. For an input the maximum figure is the latest data arrival at the slice pin and the minimum figure the earliest. For an output the maximum figure is the period less the setup uncertainty and less the time by which the top needs the data for setup, and the minimum figure is the hold uncertainty less the time after which the top can take new data. A maximum figure above its budget is marked (over), a minimum figure below its budget (short). Every group is the worst bit of all eight slices, and bits with no path in a mode (reserved and unread bits, and ``scan_en``, which is held constant in both modes) are counted in the note. The shift mode uses the functional mean insertion of the slice, since the tree is the same.
 
 .. include:: generated/port_budgets.rst
 
-A figure outside its budget means that the slice's own sign-off, which assumed the budget, does not cover that crossing. Flat timing across both levels (``make flat-timing``) is what judges those paths. On the databases named in the table's first line, three kinds of crossing fall outside:
+A figure outside its budget means that the slice's own sign-off, which assumed the budget, does not cover that crossing. Flat timing across both levels (``make flat-timing``) is what judges those paths. On those databases, named in the table's first line, three kinds of crossing fall outside:
 
 - The cube link ports exceed 440 ps in both directions at both corners, and the link inputs are short of 0 ps at the fast corner. The specification gives 440 ps at the block's pins and at the slice's pins alike, so nothing is left for the top's edge strip and the difference between the top's and the slice's mean clock arrivals.
 - ``req_credit`` takes about 1 ns of the top at the slow corner against 850 ps, because the returned credit enters the arbiter's grant of the same cycle.
@@ -108,21 +118,22 @@ A figure outside its budget means that the slice's own sign-off, which assumed t
 Supply and bumps
 ================
 
-The block has one supply pair, VDD and VSS, with the kit's nominal 0.7 V, against which the drops below are given as shares. Power reaches the block on M9 straps under a bump field: each rail has its bumps on a 35 um square grid, VSS offset from VDD by half a pitch in both directions, with 16 um pads and two M8 and two M9 straps of the rail under each pad. ``make top-floorplan`` placed 120 VDD and 99 VSS bumps. The top joins the slices' M5 supply pins with M6 and M7 straps. The package and the chip's bump network are not part of the figures below.
+The block has one supply pair, VDD and VSS, with the kit's nominal 0.7 V, against which the drops below are given as shares. Power reaches the block on M9 straps under a bump field. Each rail has its bumps on a 35 um square grid, with VSS offset from VDD by half a pitch in both directions, and four M8 and four M9 straps of 1.6 um of the rail run under each 16 um pad. ``make top-floorplan`` places 120 VDD and 99 VSS bumps (run record Top flow trial on the routed slice's views). Below the mesh the top has M5, M6 and M7 straps over the hub, spine and edge strips, and denser M6 and M7 straps over each slice, which join the slice's M5 supply pins. The package and the chip's bump network are not part of the figures below.
 
 The specification's static IR drop limit is 2% per rail across both levels, shared as 0.4% inside each slice and 1.6% at the top, because the drops add.
 
-=========================== =============================== ============================== ======================================
-level                       power, workload, typical corner static IR drop                 run
-=========================== =============================== ============================== ======================================
-``baltrum_slice``, each     48.84 mW (estimate)             0.39971% VDD, 0.37286% VSS     slice sign-off on floorplan D
-                                                            (estimates), against 0.4%
-``baltrum_top``, whole      395.2 mW (estimate), of which   4.96% (34.7 mV) VDD, 5.19%     top sign-off on the frozen RTL
-block                       13.3 mW in the top's own cells  (36.3 mV) VSS, against 1.6%,
-                                                            worst inside the upper slices
-=========================== =============================== ============================== ======================================
+=========================== ======================== ================================== ======================================
+level                       power, typical corner    static IR drop                     run record
+=========================== ======================== ================================== ======================================
+``baltrum_slice``, each     48.84 mW (estimate)      0.39971% VDD, 0.37286% VSS         Slice sign-off on floorplan D
+                                                     (estimates), against 0.4%
+``baltrum_top``, whole      395.2 mW (estimate), of  0.10% on each rail in the flow's   Top sign-off on the frozen RTL
+block                       which 13.3 mW in the     own analysis (estimate), against   (power), Top flow trial on the routed
+                            top's own cells, on the  1.6%, not judged by sign-off yet   slice's views (drop)
+                            frozen-RTL layout
+=========================== ======================== ================================== ======================================
 
-The slice's drop meets its share, worst at ``u_issue.tag_sram0``. The top's figure is from its last layout, on the frozen-RTL slice and an older top grid, and misses its share; the top has not been signed off on the new slice (see the pending list). The top's figure counts each slice with the power of its own run. The power figures are estimates, because they rest on the SRAMs' typical-only views and on the specification's SRAM power of 1.6 mW for each 64x64 macro and 2.2 mW for each 128x64 macro at 800 MHz (96 mW for the 48 macros), which sign-off takes in place of the macros' own Liberty power. With no request pending, the standard-cell power falls to 2.04% of the workload figure (``make idle-power``, typical corner), against the specification's 15%.
+The slice's drop meets its share, worst at ``u_issue.tag_sram0``, with 0.0003 points to spare on VDD. Its power is that of the slice testbench's ``basic`` run, which the slice's sign-off takes as its workload. The top's power is that of its last sign-off power check, on the frozen-RTL layouts of both levels: its own cells on the top testbench's ``workload`` run, and each slice at the 47.73 mW of the slice's own run at that time. The top's drop comes from the flow's analysis of the present grid with each slice at 47.7 mW, not from sign-off. The power figures are estimates, because they rest on the SRAMs' typical-only views and on the specification's SRAM power of 1.6 mW for each 64x64 macro and 2.2 mW for each 128x64 macro at 800 MHz (96 mW for the 48 macros), which sign-off takes in place of the macros' own Liberty power. With no request pending, the standard-cell power falls to 2.04% of the workload figure (``make idle-power`` on the final netlists of the frozen-RTL layouts, typical corner), against the specification's 15%.
 
 Scan
 ====
@@ -151,7 +162,7 @@ view                                content
 ``slice/baltrum_slice.lef``         abstract of the slice, from its final database
 ``slice/baltrum_slice_slow.lib``,   timing models at the slow (SS, 0.63 V, 100 C), typical and fast
 ``_typical.lib``, ``_fast.lib``     corners
-``slice/baltrum_slice.v``           netlist after scan stitching, hold repair and the setup ECO
+``slice/baltrum_slice.v``           netlist after scan stitching and the ECO stages
 ``slice/baltrum_slice_*.spef``      extracted parasitics, one file per corner
 ``slice/baltrum_slice.func.sdc``,   constraints of each mode
 ``.shift.sdc``

@@ -149,8 +149,8 @@ Slice ports
 port                        dir   width      content
 =========================== ===== ========== =================================================================
 ``clk``                     in    1          gated core clock from the top
-``rst_n``                   in    1          synchronous reset, active low, synchronized and pipelined in the
-                                             top
+``rst_n``                   in    1          synchronous reset, active low, synchronized in the top and
+                                             pipelined in the slice
 ``req_valid``               in    2          lane valid, lane 0 is older than lane 1 in the same cycle
 ``req_data``                in    2 x 123    lane ``l`` at ``[123*l +: 123]``, spine lane format
 ``req_credit``              out   1          a one-cycle pulse returns one ingress FIFO entry

@@ -4,7 +4,7 @@ Baltrum-AOS specification
 
 Baltrum-AOS is the near-memory atomic offload scheduler between the host's network-on-chip and two 16-vault memory cubes. It takes reads and atomic operations on four host request ports, folds posted atomics to one address while they wait, holds back requests that must follow an earlier one to the same address, and sends the rest over one credited cube link per slice. Cube responses are released in order and returned on four host response ports.
 
-The design is built in ASAP7 for an 800 MHz core clock. It consists of eight copies of one hardened partition, ``baltrum_slice`` (instances ``u_slice0`` to ``u_slice7``), and the top level ``baltrum_top``, which holds the host ports, both crossbars and the AXI4-Lite configuration port in a hub and a spine between the slices. Slice ``2k`` lies west of the spine and serves cube 0, slice ``2k+1`` lies east of it and serves cube 1, and together they form pair ``k``. Pair 0 is nearest the host ports and the clock entry, pair 3 is farthest. Each slice serves four vaults of its cube. The requirement puts the full design at about 224,000 placed cells and 48 SRAM macros. The syntheses of the frozen RTL give 328,171 cells (eight slices of 39,096 from ``make slice-synth`` and a top of 15,403 from ``make top-synth``). The slice signed off on floorplan D holds 39,632 cells after placement and 44,755 after routing (run records Slice floorplan D: clock wire at the global route, and Slice sign-off on floorplan D). The top's last placement, made on the views of an earlier slice, holds 21,900 cells (``make top-place``).
+The design is built in ASAP7 for an 800 MHz core clock. It consists of eight copies of one hardened partition, ``baltrum_slice`` (instances ``u_slice0`` to ``u_slice7``), and the top level ``baltrum_top``, which holds the host ports, both crossbars and the AXI4-Lite configuration port in a hub and a spine between the slices. Slice ``2k`` lies west of the spine and serves cube 0, slice ``2k+1`` lies east of it and serves cube 1, and together they form pair ``k``. Pair 0 is nearest the host ports and the clock entry, pair 3 is farthest. Each slice serves four vaults of its cube. The requirement puts the full design at about 224,000 placed cells and 48 SRAM macros. A slice synthesizes to 39,090 standard cells and six SRAMs (``make slice-synth``), and the slice signed off on floorplan D holds 39,632 cells after placement and 44,755 after routing (run records Slice floorplan D: clock wire at the global route, and Slice sign-off on floorplan D). The top synthesizes to 16,304 cells with the host response skid entries added after the RTL freeze (run record Top flow trial on the routed slice's views). Built on the signed-off slice's views, it holds 27,975 cells after its detailed route and before its ECO rounds (runs table, record Top route on the signed-off slice).
 
 The RTL is frozen at commit c7e9a91. From that commit on, every RTL change needs a reason from a report, a design review finding or a failing test. The slice outline derived from the frozen netlist at 53% starting utilization is 143.424 by 95.040 um (13,631.0 um2, 52.9% of cells and SRAMs at the floorplan), and the top die is 338.958 by 412.830 um (139,932.0 um2).
 
@@ -49,7 +49,7 @@ Closing takes place at the end of the cycle in which the vault arbiter grants th
 Top level
 =========
 
-The top level was planned at about 18,000 synthesized cells (estimate), and clock, hold and repeater cells add about 8% when placed. ``make top-synth`` gives 15,374 cells and ``make top-place`` 22,551 placed cells, most of the difference being spine repeaters and hold buffers. The unit figures below are the plan's estimates.
+The top level was planned at about 18,000 synthesized cells (estimate), and clock, hold and repeater cells add about 8% when placed. ``make top-synth`` gives 16,304 cells on the present RTL (run record Top flow trial on the routed slice's views). On the signed-off slice's views the clock tree stage brings the top to 27,665 cells, 3,425 of them hold buffers (6.87% of the cell area), and the detailed route to 27,975 (runs table, records Top global route on the floorplan-D slice views and Top route on the signed-off slice). The unit figures below are the plan's estimates.
 
 ======================= =============================================================================== =====
 unit                    function                                                                        cells
@@ -304,26 +304,33 @@ Clocks
 Clock tree budget
 -----------------
 
-The specification's limits are 590 ps of insertion from the clock pin to every flop and SRAM clock pin, and 100 ps of skew across both levels.
+The specification's limits are 590 ps of insertion from the clock pin to every flop and SRAM clock pin, and 100 ps of skew across both levels. The plan divided them as in the budget column. The measured column is at the slow corner. The skew inside a slice comes from the slice's sign-off (run record Slice sign-off on floorplan D), and the other figures from the top's extracted routes on the signed-off slice's views before its ECO rounds (run record Top route on the signed-off slice). These take the slice's part from its timing view, so they are estimates until the flat timing of both final netlists runs.
 
-========================================== ====== ====================================================
-item                                       budget note
-========================================== ====== ====================================================
-top tree, clock pin to slice clock pins    250 ps one tap per pair up the spine
-slice tree, slice clock pin to flops       200 ps
-insertion                                  450 ps 140 ps margin against 590 ps
-skew across top sinks and slice clock pins 40 ps
-skew inside a slice                        40 ps
-slice timing view against its routed tree  20 ps  margin
-SRAM clock pins                            -25 ps at most this early against the slice's register tree
-========================================== ====== ====================================================
+========================================== ====== ================== ============================================
+item                                       budget measured           note
+========================================== ====== ================== ============================================
+top tree, clock pin to slice clock pins    250 ps 235.5 to 239.1 ps  one tap per pair up the spine
+slice tree, slice clock pin to registers   200 ps 242.0 to 293.6 ps  the slice's slow timing view
+insertion, latest register                 450 ps 543.6 ps           against 590 ps
+skew across top sinks and slice clock pins 40 ps  not measured apart
+skew inside a slice                        40 ps  38.7 ps
+slice timing view against its routed tree  20 ps  not measured apart  margin
+skew across both levels                    100 ps 80.4 ps            79.4 ps at the fast corner
+SRAM clock pins                            -25 ps not early          at most this early against the flops
+========================================== ====== ================== ============================================
 
-The top tree runs from the root gate up the spine with one tap per pair, reaching each slice clock pin at mid-height on its spine edge, and delay-matched branches feed the hub and spine flop groups and the always-on branch. The root gate stands at the ``clk`` pin and drives the first half of the trunk itself. The trunk runs on M6 and M7 at the minimum width and twice the spacing, with one buffer halfway to the middle of the four pairs, one there, one between pairs 0 and 1 and one between pairs 2 and 3. With views of floorplan D's routed slice it reaches the slice clock pins at about 205 ps at the slow corner on the tree's estimate, and one delay stage more at the global route (run record Top spine trunk on M6 and M7). SRAM clock pins are hung on the register tree after it is built. Running them up to 25 ps early adds that much to the hold margin of every SRAM input (the macros need 50 ps of hold), at the cost of 25 ps of setup on SRAM inputs, which lie on short paths.
+The slice's tree is longer than its 200 ps, because the ribs add a level and the tree builder delays the shallower rib trees to the deepest one (run record Slice clock ribs between the SRAM columns). The top's trunk is shorter than its 250 ps, and the insertion stays under 590 ps.
+
+The top's tree starts at the root gate, the kit's strongest clock gate (``ICGx8DC``), which stands on the bottom row at the ``clk`` pin with the always-on and hub roots beside it. The gate drives the first half of the spine trunk itself. The trunk is a vertical tree on the spine's axis with one buffer halfway from the gate to the middle of the four pairs, one there, one between pairs 0 and 1 and one between pairs 2 and 3, and a tap at the height of each pair's clock pins that drives both slices of the pair. The trunk and every other non-leaf clock net are routed on M6 and M7 (M7 has 12.5 ohm/um against 19.3 ohm/um on M5), and the trunk nets run at the minimum width with twice the spacing. The always-on and gated hub registers are split into four bands by height, one for each slice pair, and each band has its own root at the centroid of its loads. ``axi_clk`` has a root of its own at its pin. The tree builder builds the register trees below these roots, and a leaf buffer that stands far from its registers is moved to them or copied for a distant group. Chains of delay buffers in front of the always-on, hub, ``axi_clk`` and trunk roots match the branches for the least skew over both corners, and the global route stage matches them again on the global routes, a stage at a time. The top's clock cells are SLVT, whose delay changes least between the slow and the fast corner, so that the top's registers stay near the slices at both corners, since the slices are reached over the trunk's wires (run record Top spine trunk on M6 and M7).
+
+Each SRAM clock pin gets a buffer of its own at the pin after the slice's register tree is built, driven from the input net of the nearest leaf buffer of flops in the same strip, so that the pin sees about the flops' insertion. On the slice's extracted routes the SRAM clock pins come at 316.1 to 336.9 ps and the flop clock pins at 291.4 to 332.2 ps at the slow corner (run record Slice route with the clock ribs). The plan's early SRAM clock, which would have added up to 25 ps to the hold margin of every SRAM input (the macros need 50 ps of hold), is therefore not used.
 
 Hold
 ----
 
-Hold is checked at the fast corner with 10 ps of uncertainty. A flop-to-flop path with no logic holds while the capture clock is late by less than the launch flop's clock-to-output delay less the uncertainty. The kit's LVT scan flop (SDFHx1) has about 30 ps of clock-to-output delay at the fast corner in its Liberty, which leaves about 20 ps. Spine-to-slice port paths can see up to 80 ps between top sinks and slice flops under the skew split, so they carry up to about 60 ps of hold buffers. For the 350 port paths of a slice that is about 1,400 buffers of 0.058 um2, or 1.4% of the slice's placed cell area (estimate). The always-on branch is matched to the gated one so that the about 460 host input bits need none (DR-10). SRAM inputs, with the clock pin up to 25 ps early, are short by about 5 ps at most against the macros' 50 ps hold (estimate, the SRAM views are typical only). Hold buffers must stay under 10% of cell area at each level.
+Hold is checked at the fast corner with 10 ps of uncertainty. A flop-to-flop path with no logic holds while the capture clock is late by less than the launch flop's clock-to-output delay less the uncertainty. The kit's LVT scan flop (SDFHx1) has about 30 ps of clock-to-output delay at the fast corner in its Liberty, which leaves about 20 ps. Spine-to-slice port paths can see up to 80 ps between top sinks and slice flops under the skew split, so they carry up to about 60 ps of hold buffers. For the 350 port paths of a slice that is about 1,400 buffers of 0.058 um2, or 1.4% of the slice's placed cell area (estimate). The always-on branch is matched to the gated one so that the about 460 host input bits need none (DR-10). With the SRAM clock pins up to 25 ps early, as the plan allowed, SRAM inputs would be short by about 5 ps at most against the macros' 50 ps hold (estimate, the SRAM views are typical only). As built the SRAM clock pins are not early (section Clock tree budget), and the slice's hold repair and sign-off cover those inputs. Hold buffers must stay under 10% of cell area at each level.
+
+As built, the slice holds 3,534 hold buffers, 4.10% of its routed cell area (section Cells from synthesis to routing). The top on the signed-off slice's views had 3,425 hold buffers (6.87%) at its clock tree, and its two ECO rounds added 639 and 102 (run records Top global route on the floorplan-D slice views and Top route on the signed-off slice). The top's share on its final database has not been measured yet.
 
 Resets
 ======
@@ -399,7 +406,7 @@ utilization            (cells + SRAMs) / outline             53%            52.9
 
 The plan estimate counts 24,000 synthesized cells at an average of 0.142 um2 (estimate). ``make slice-synth`` gives 39,090 standard cells and 5,069.9 um2 on the frozen RTL with ``REPLAY_DEPTH`` 8, and the floorplan stage of ``make slice-place`` swaps the 7,589 flops for scan flops, which brings the cell area to 5,623.1 um2 and gives the outline in the last column, 143.424 um wide and 95.040 um high. The plan's first estimate, written as 79 by 119 um, must be read as 119 um wide and 79 um high, because the short edge is the one that faces the spine. In slice coordinates the spine edge is east and the outer edge west.
 
-``make slice-place`` places 39,462 cells (5,687.5 um2) in this outline at 53.4% utilization, with 74% RVT, 26% LVT and no SLVT cells, and with ideal clocks at the slow corner and 5% derates its worst setup slack is +4.2 ps. The clock tree of ``make slice-cts`` uses SLVT buffers and brings the slice to 43,929 cells, and the first route to 44,541 (run records Slice SRAM walls and clock buffers, and Slice route, first pass).
+On floorplan D, ``make slice-place`` places 39,632 cells, and with ideal clocks at the slow corner and 5% derates its worst setup slack is -37.9 ps (TNS -3,353.6 ps), which the clock tree and global route stages repair (run records Slice floorplan D: clock wire at the global route, and Slice on floorplan B routed clean, ECO and clock tree, section Floorplan D). The routed slice holds 44,545 cells (6,261.6 um2, 57.6% of the core), and after the ECO rounds 44,755 cells and 6,279.0 um2 (run records Slice route with the clock ribs and Slice sign-off on floorplan D).
 
 Ingress, issue and merge lie in the eastern part of the slice, near the spine edge. Vault queues, the link request register and release lie in the western part, near the outer edge. The six SRAMs stand unrotated in three columns, one macro flush with the north edge and one flush with the south edge of each column (floorplan D, ``flow/baltrum_slice/floorplan.tcl``):
 
@@ -411,9 +418,9 @@ middle               74.088      MY              ``operand_sram0``      ``tag_sr
 east                 119.448     R0              ``operand_sram1``      ``tag_sram1``          west, issue
 ==================== =========== =============== ====================== ====================== ==================
 
-The macros' signal pins are on M4 along one long edge, and the macros block M1 to M4. The slice routes on M1 to M5, and M5 runs north-south only, so each column is a wall that west-east routes cross only in the channel between its two macros: y = 33.6 to 61.44 um at the west column and 28.0 to 61.44 um at the other two. The edge columns stand 15.8 um (west) and 15.6 um (east) inside the outline, so that the pins of both edges spread over the full height: the 348 spine-edge pins on the east edge and the 214 outer-edge pins on the west edge, on M4 in bus order, with ``clk`` at mid-height on the spine edge, where the top's tree taps each pair. The strips beyond the edge columns reach the rest of the slice only through the channels. The slice brings its supply pins up on M5. Columns on the edges, with all pins in their channels, left the spine pins one M4 track apart, and five detailed-route passes left 1,044 violations there (run records Slice route on the new floorplan, and Slice on floorplan B routed clean, ECO and clock tree).
+The macros' signal pins are on M4 along one long edge, and the macros block M1 to M4. The slice routes on M1 to M5, and M5 runs north-south only, so each column is a wall that west-east routes cross only in the channel between its two macros: y = 33.6 to 61.44 um at the west column and 28.0 to 61.44 um at the other two. The edge columns stand 15.8 um (west) and 15.6 um (east) inside the outline, so that the pins of both edges spread over the full height: the 348 spine-edge pins on the east edge and the 214 outer-edge pins on the west edge, on M4 in bus order, with ``clk`` at mid-height on the spine edge, where the top's tree taps each pair. The strips beyond the edge columns reach the rest of the slice only through the channels. The slice brings its supply pins up on M5. An earlier floorplan with the edge columns on the outline and all pins in their channels left the spine pins one M4 track apart, and its route stopped after five passes with 1,044 violations there (run record Slice floorplan from its flow).
 
-The slice's clock tree is built in ribs. Ahead of the tree builder, each sink of ``clk`` goes to a rib buffer in the common channel for its strip between or beside the columns and its half of the slice, and a clock gate whose registers lie in more than one strip gets a copy on the same enable for each other strip. The tree builder builds a tree below each rib and each gate and balances them, so that no clock net crosses a column outside the channel. Each SRAM clock pin has a buffer of its own, below a leaf of its strip. Without the ribs, the global route of floorplan D detoured the clock nets that crossed a column and spread the flops' clock over 151.0 ps at the slow corner; with them the spread was 53.2 ps in a trial (run records Slice floorplan D: clock wire at the global route, and Slice clock ribs between the SRAM columns).
+The slice's clock tree is built in ribs (``flow/lib/clock_ribs.tcl``). The three columns divide the slice into four strips, and the channel that all of them share runs from y = 33.6 to 61.44 um. Ahead of the tree builder, each clock gate whose registers lie in more than one strip gets a copy on the same enable for each other strip (37 copies), and every sink of ``clk`` goes to one of eight rib buffers, one for each strip and each half of the slice, which stand in the shared channel at the middle of their strip. The tree builder builds an SLVT tree below each rib and each gate, with leaf clusters of at most 12 sinks over 16 um, and balances them with 36 delay buffers, so that no clock net crosses a column outside the channel. Without the ribs the global route of floorplan D detoured the clock nets that crossed a column and spread the flops' clock over 151.0 ps at the slow corner. With them the flow's global route spreads the register clock pins over 44.0 ps, the extracted routes over 45.5 ps, and the slice's sign-off reads 38.7 ps of skew (run records Slice floorplan D: clock wire at the global route, Slice clock ribs between the SRAM columns, Slice route with the clock ribs, and Slice sign-off on floorplan D).
 
 Top die
 -------
@@ -431,9 +438,9 @@ pair ``k`` y 20 + k x (95.04 + 4)                                           20 u
                                                                             pair 0
 ============ ============================================================== ==========
 
-The die follows from the slice outline and is 338.958 by 412.830 um. A hub band 20 um high runs along the south edge and holds the host ports, the arbiters, the broadcast registers, the response crossbar, the configuration port and the clock and reset logic. The spine is 40 um wide between two columns of four slices. West slices are placed in orientation R0 and east slices in MY, so every spine edge faces the spine. The channels between slices of a column are 4 um, against the specification's 12 um, and hold no cells. A strip of 6.048 um along the east and west edges holds the link port buffers and the well taps beside each slice, and the core stands two rows (0.54 um) in from the die edge. ``make top-place`` places 22,551 top cells (3,791.0 um2) and reports a setup slack of +27.2 ps with ideal clocks.
+The die follows from the slice outline and is 338.958 by 412.830 um. A hub band 20 um high runs along the south edge and holds the host ports, the arbiters, the broadcast registers, the response crossbar, the configuration port and the clock and reset logic. The spine is 40 um wide between two columns of four slices. West slices are placed in orientation R0 and east slices in MY, so every spine edge faces the spine. The channels between slices of a column are 4 um, against the specification's 12 um, and hold no cells. A strip of 6.048 um along the east and west edges holds the link port buffers and the well taps beside each slice, and the core stands two rows (0.54 um) in from the die edge. On the views of the floorplan-D slice after its first ECO round, ``make top-place`` placed 23,073 top cells, 81.4% of the core with the slices, with a setup slack of +28.6 ps with ideal clocks (run record Top global route on the floorplan-D slice views).
 
-Host, AXI4-Lite, scan, clock and reset pins lie in the middle 160 um of the south edge, host ports 0 and 1 to the west of the clock and configuration pins and host ports 2 and 3 to the east. Link pins of each slice lie on the east or west die edge beside that slice. The top routes on M1 to M7 and may cross the slices on M6 and M7. M8 and M9 carry power.
+Host, AXI4-Lite, scan, clock and reset pins lie in the middle 160 um of the south edge, host ports 0 and 1 to the west of the clock and configuration pins and host ports 2 and 3 to the east. Link pins of each slice lie on the east or west die edge beside that slice. The top routes on M1 to M7 and may cross the slices on M6 and M7, between the supply straps that the top lays over each slice (section Power). M8 and M9 carry power.
 
 The spine carries about 1,300 vertical signal wires at the hub: four request lanes of 121 bits, eight response lanes of 80 wires (79 used bits and valid), and about 150 control and scan wires. A 40 um spine holds 833 M5 and 625 M7 tracks, about 1,300 after the power straps, and M3 between the select cells adds more (estimate). Response lanes of a pair may route over its slices on M7 to relieve the spine.
 
@@ -488,9 +495,11 @@ The inside figure is 1,215 ps less the outside figure, so the slice has 415 ps f
 Power
 =====
 
-The static IR drop limit of 2% per rail is shared between the levels because their drops add: 0.4% inside the slice and 1.6% at the top. The split is checked after the first grid run of each level.
+The static IR drop limit of 2% per rail is shared between the levels because their drops add: 0.4% inside the slice and 1.6% at the top. The first grids that sign-off measured missed both shares, with 1.06% in the slice and 4.96% at the top (run records Slice sign-off on the frozen RTL and Top sign-off on the frozen RTL), so both grids were redesigned for their measured load and the shares were kept. The slice's present grid drops 0.39971% on VDD and 0.37286% on VSS, worst at ``u_issue.tag_sram0`` (estimates, run record Slice sign-off on floorplan D). Sign-off has not yet judged the top's present grid.
 
-The slice grid uses M1 and M2 rails under M5 straps on a 6.48 um pitch, which also reach the SRAMs' M4 supply bars, and its M5 straps are its supply pins. The plan's M4 straps are left out because M4 is the scarcer horizontal layer beside the SRAM walls and because pdngen left the M2 rails beneath them without vias to M5. The top joins them with M6 and M7 straps under an M8 and M9 mesh. VDD and VSS bumps stand each on a 35 um grid, with VSS offset by half a pitch in both axes, and two M8 and two M9 straps of each rail run under every bump pad. Sign-off takes the strap area under each 16 um pad as its source.
+The slice grid has M1 and M2 rails under M5 straps of 0.12 um, a VDD and a VSS strap every 3.24 um, and its M5 straps are its supply pins. The SRAMs' supply pins are M4 bars across each macro, which the M5 straps above them reach through vias. The west edge of each SRAM column lies 2.808 um past a multiple of 6.48 um, so that a strap pair stands just outside the halo on both sides and three pairs cross every SRAM. At the earlier 6.48 um pitch the worst SRAM was fed by one pair (run record Slice floorplan from its flow). The plan's M4 straps are left out because M4 is the scarcer horizontal layer beside the SRAM walls and because pdngen left the M2 rails beneath them without vias to M5 (run record Slice SRAM walls and clock buffers). The slice's abstract gives each M5 supply pin as abutting pieces of 5.4 um, because the top's drop analysis feeds a block's current into the centre of each pin shape, and a full-height pin would take the whole slice current at mid-height.
+
+Outside the slices the top grid has M1 and M2 rails, M5 straps of 0.12 um every 5.4 um, M6 straps of 0.288 um every 5.4 um and M7 straps of 0.544 um every 10.8 um. Over each slice a grid of its own carries pairs of 0.544 um straps every 2.16 um on M6 and every 4.32 um on M7, with vias down to the slice's M5 pins and up to M8. Its halo closes the 4 um channels, so the channels hold no ends of the outer grid. An M8 and M9 mesh of 1.6 um straps carries the supply from the bumps. VDD and VSS bumps stand each on a 35 um grid, with VSS offset by half a pitch in both axes, and four M8 and four M9 straps of each rail run under every 16 um pad of that rail, 2 and 6 um to either side of its centre. ``make top-floorplan`` places 120 VDD and 99 VSS bumps, and the flow's own drop analysis of this grid, with each slice at 47.7 mW, gave 0.10% on each rail (an estimate, not sign-off's figure, run record Top flow trial on the routed slice's views). Sign-off feeds each rail at three points along each M9 strap under each of its pads.
 
 SRAM power dominates the slice's density. The specification assumes 1.6 mW for each 64x64 macro and 2.2 mW for each 128x64 macro at 800 MHz, 12.0 mW per slice and 96 mW in all, or about 0.9 W/mm2 over the present slice outline and 1.3 W/mm2 over the planned one. These figures are given to sign-off as each macro's power, and the kit's own Liberty power of these macros is removed from a run-time copy so that it is not counted twice.
 
