@@ -34,7 +34,7 @@ TOP_ECO_SLEW_INPUTS = $(TOP_BUILD)/5_3_eco.odb $(TOP_BACKEND_COMMON) flow/lib/pl
   $(addprefix $(TOP_FLOW)/,setup.tcl extract_db.tcl eco_slew.tcl eco_steps.tcl) flow/lib/eco_procs.tcl flow/lib/eco_slew_procs.tcl \
   flow/lib/eco_attempts.sh
 TOP_VT_SWAP_INPUTS = $(TOP_BUILD)/5_4_eco.odb $(TOP_BACKEND_COMMON) flow/lib/platform.tcl flow/lib/extract.tcl \
-  $(addprefix $(TOP_FLOW)/,setup.tcl extract_db.tcl vt_swap.tcl) flow/lib/vt_swap_procs.tcl
+  $(addprefix $(TOP_FLOW)/,setup.tcl extract_db.tcl vt_swap.tcl) flow/lib/vt_swap_procs.tcl flow/lib/eco_slew_procs.tcl
 TOP_FINAL_INPUTS = $(TOP_BUILD)/5_5_vt.odb $(TOP_BACKEND_COMMON) $(TOP_FLOW)/final.tcl flow/lib/extract.tcl
 TOP_GDS_INPUTS = $(TOP_BUILD)/6_final.def flow/lib/stream.py $(SLICE_GDS) $(SLICE_LEF)
 

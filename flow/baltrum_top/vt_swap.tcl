@@ -1,9 +1,10 @@
 source $::env(TOP_FLOW)/corners.tcl
 source $::env(TOP_FLOW)/clock_report.tcl
 source flow/lib/vt_swap_procs.tcl
+source flow/lib/eco_slew_procs.tcl
 
-# Vt swaps on the extracted routes of the second ECO round, for the last setup misses, with no
-# routing. A swap may take hold down to the flow's 5 ps margin, or to hold as routed if that is
+# Vt swaps on the extracted routes of the second ECO round, for the last setup and slew misses,
+# with no routing. A swap may take hold down to the flow's 5 ps margin, or to hold as routed if that is
 # lower already.
 set target_ps 1.0
 set max_swaps 50
@@ -25,6 +26,7 @@ read_sdc constraints/baltrum_top.func.sdc
 set start_hold [hold_ps]
 puts [format "routed: setup %.1f ps, hold %.1f ps" [setup_ps] $start_hold]
 vt_swap_to_target $target_ps $max_swaps [expr {min($start_hold, 5.0)}]
+vt_swap_slew $build/5_5_slew.rpt $max_swaps [expr {min($start_hold, 5.0)}]
 write_db $build/5_5_vt.odb
 
 write_top_clock_report $build/5_5_vt.clock.rpt [clock_branches]

@@ -13,6 +13,22 @@ proc faster_twin {master} {
   return ""
 }
 
+# a cell goes to its faster twin unless that takes hold below floor_ps; gives "MASTER to TWIN" or ""
+proc swap_to_twin {name floor_ps label} {
+  set master [get_property [get_cells $name] ref_name]
+  set twin [faster_twin $master]
+  if {$twin eq ""} {
+    return ""
+  }
+  replace_cell $name $twin
+  if {[hold_ps] < $floor_ps} {
+    replace_cell $name $master
+    puts "$label: $name to $twin undone, hold [format %.1f [hold_ps]] ps"
+    return ""
+  }
+  return "$master to $twin"
+}
+
 # The stages of the worst setup path, slowest first, as {instance delay} pairs. The timer gives one
 # path for each path group in an order of its own (the top's reset bounds ahead of clk), so the
 # paths are sorted by slack. Cells are named as the timer names them, since the database holds
@@ -44,17 +60,10 @@ proc vt_swap_to_target {target_ps max_swaps floor_ps} {
       set name [lindex $stage 0]
       if {[dict exists $tried $name]} continue
       dict set tried $name 1
-      set master [get_property [get_cells $name] ref_name]
-      set twin [faster_twin $master]
-      if {$twin eq ""} continue
-      replace_cell $name $twin
-      if {[hold_ps] < $floor_ps} {
-        replace_cell $name $master
-        puts "vt swap: $name to $twin undone, hold [format %.1f [hold_ps]] ps"
-        continue
-      }
+      set swap [swap_to_twin $name $floor_ps "vt swap"]
+      if {$swap eq ""} continue
       incr swaps
-      puts [format "vt swap: %s %s to %s, setup %.1f ps" $name $master $twin [setup_ps]]
+      puts [format "vt swap: %s %s, setup %.1f ps" $name $swap [setup_ps]]
       set done 1
       break
     }
@@ -67,4 +76,40 @@ proc vt_swap_to_target {target_ps max_swaps floor_ps} {
     error "vt swap: setup [format %.1f [setup_ps]] ps is short of $target_ps ps after $swaps swaps"
   }
   return $swaps
+}
+
+# The driver of a net over the slew limit goes to its faster twin, which drives the same wire with
+# more current, so the slew falls with no routing. Each driver is tried once, and a swap that takes
+# hold below floor_ps is undone. The pins still over the limit are reported and left to sign-off.
+proc vt_swap_slew {report max_swaps floor_ps} {
+  set tried {}
+  set swaps 0
+  while {$swaps < $max_swaps} {
+    set done 0
+    foreach pin [slew_violators $report] {
+      set sta_pin [get_pins $pin]
+      if {[get_property $sta_pin direction] eq "output"} {
+        set driver_pins [list $sta_pin]
+      } else {
+        set driver_pins [get_pins -of_objects [get_nets -of_objects $sta_pin] -filter "direction == output"]
+      }
+      foreach driver_pin $driver_pins {
+        set name [get_full_name [get_cells -of_objects $driver_pin]]
+        if {[dict exists $tried $name]} continue
+        dict set tried $name 1
+        set swap [swap_to_twin $name $floor_ps "vt slew"]
+        if {$swap eq ""} continue
+        incr swaps
+        puts "vt slew: $name $swap for $pin"
+        set done 1
+        break
+      }
+      if {$done} break
+    }
+    if {!$done} break
+  }
+  set left [llength [slew_violators $report]]
+  puts [format "after %d slew swaps: %d pins over the slew limit, setup %.1f ps, hold %.1f ps" \
+    $swaps $left [setup_ps] [hold_ps]]
+  return $left
 }
