@@ -198,6 +198,16 @@ Each row is one run of a flow stage on the committed RTL of its time. Timing is 
 |                         | on its         |          |           |           |          |     |                     |
 |                         | extraction     |          |           |           |          |     |                     |
 +-------------------------+----------------+----------+-----------+-----------+----------+-----+---------------------+
+| top on the signed-off   | second ECO     | +14.2    | 0         | +3.6      |          | 0   | 4,463.4 (28,754)    |
+| slice's views (make     | round, 6       |          |           |           |          |     |                     |
+| top-final, 67074ce)     | passes (1 h 38 |          |           |           |          |     |                     |
+|                         | min), Vt stage |          |           |           |          |     |                     |
+|                         | on its         |          |           |           |          |     |                     |
+|                         | extraction     |          |           |           |          |     |                     |
++-------------------------+----------------+----------+-----------+-----------+----------+-----+---------------------+
+| top, signoff run        | sign-off       | +16.0    |           | +3.6      |          | 0   | 4,463.4             |
+| --record (67074ce)      |                |          |           |           |          |     |                     |
++-------------------------+----------------+----------+-----------+-----------+----------+-----+---------------------+
 
 Cell counts are in parentheses. The top's figures leave out the slices, which are timed through the slice's Liberty view, written from its placed database up to top placement and from its clock-tree database after it. Hold is before hold repair at placement and after it from the clock tree on. Overflow is a global-route figure. The slice's first global route was stopped before it printed one. At global route the slice's figures are before and after the repair on the routes, and at the ECO they are on extracted parasitics, before and after the Vt swaps. The top's setup figures leave ``scan_en`` free, as the flow does, and its worst path starts there.
 
@@ -230,5 +240,6 @@ Records:
 - Slice sign-off on floorplan D
 - Top global route on the floorplan-D slice views
 - Top route on the signed-off slice
+- Top sign-off on the signed-off slice
 
-Pictures: ``slice_place.png``, ``top_place.png``, ``slice_route.png``, ``top_route.png`` and ``top_clock.png`` (``make pictures``); the two top pictures after routing are of the final database of the record Top route on the signed-off slice.
+Pictures: ``slice_place.png``, ``top_place.png``, ``slice_route.png``, ``top_route.png`` and ``top_clock.png`` (``make pictures``); the two top pictures after routing are of the final database of the record Top sign-off on the signed-off slice.

@@ -33,16 +33,16 @@ baltrum_top,bench_stream_cube_requests_free,12
 baltrum_top,bench_stream_dispatch_gap_max,23
 baltrum_top,bench_workload_end_ns,6650
 baltrum_top,bench_workload_start_ns,400
-baltrum_top,cell_area_um2,4314.28
+baltrum_top,cell_area_um2,4463.4
 baltrum_top,core_area_um2,139121
 baltrum_top,die_area_um2,139932
 baltrum_top,excepted_endpoints,24
 baltrum_top,exceptions,12
-baltrum_top,hold_slack_ns,-0.02563
+baltrum_top,hold_slack_ns,0.003596
 baltrum_top,max_delays_ns,13.75
 baltrum_top,period_ns,1.25
-baltrum_top,power_mw,395.178
-baltrum_top,setup_slack_ns,-0.020697
-baltrum_top,synth_cells,15395
-baltrum_top,timed_endpoints,27852
-baltrum_top,wire_length_um,524668
+baltrum_top,power_mw,405.516
+baltrum_top,setup_slack_ns,0.016005
+baltrum_top,synth_cells,16296
+baltrum_top,timed_endpoints,29108
+baltrum_top,wire_length_um,563906
