@@ -76,21 +76,18 @@ First review
 |        |          | register window fail, and hold fixes on      | and 20 ps.                               | ps at FF, skew 38.7 ps, port   |
 |        |          | about 460 host input bits exceed 10% of the  |                                          | skew 14.9 ps, clock slew 34.3  |
 |        |          | top's cell area.                             |                                          | ps at TT, passes) and make     |
-|        |          |                                              |                                          | hold-area on its final         |
-|        |          |                                              |                                          | database (4.10%, passes); top  |
-|        |          |                                              |                                          | on the signed-off slice:       |
-|        |          |                                              |                                          | sign-off clocks check in a     |
-|        |          |                                              |                                          | partial run (record Top route  |
-|        |          |                                              |                                          | on the signed-off slice: clock |
-|        |          |                                              |                                          | skew 79.8 ps, port skew 39.2   |
-|        |          |                                              |                                          | ps, clock slew 28.7 ps,        |
-|        |          |                                              |                                          | passes) and hold buffers at    |
-|        |          |                                              |                                          | 6.87% of cell area at its      |
-|        |          |                                              |                                          | clock tree (record Top global  |
-|        |          |                                              |                                          | route on the floorplan-D slice |
-|        |          |                                              |                                          | views); make clock-arrivals    |
-|        |          |                                              |                                          | and make hold-area not yet run |
-|        |          |                                              |                                          | on the present top, open       |
+|        |          |                                              |                                          | hold-area (4.10%, passes);     |
+|        |          |                                              |                                          | top: sign-off clocks check     |
+|        |          |                                              |                                          | (record Top sign-off on the    |
+|        |          |                                              |                                          | signed-off slice: skew 79.8    |
+|        |          |                                              |                                          | ps, port skew 39.2 ps, clock   |
+|        |          |                                              |                                          | slew 28.7 ps, passes), make    |
+|        |          |                                              |                                          | clock-arrivals on both final   |
+|        |          |                                              |                                          | netlists (553.9 ps at SS, skew |
+|        |          |                                              |                                          | 92.1 ps at SS and 85.5 ps at   |
+|        |          |                                              |                                          | FF, passes) and make hold-area |
+|        |          |                                              |                                          | (top 8.76%, whole design       |
+|        |          |                                              |                                          | 4.48%, passes)                 |
 +--------+----------+----------------------------------------------+------------------------------------------+--------------------------------+
 | DR-11  | medium   | The unit tables summed to exactly 26,000 and | Unit tables count synthesized cells      | make slice-synth (39,090 cells |
 |        |          | 16,000 synthesized cells, but the            | (24,000 slice, 18,000 top) with about 8% | synthesized) and the record    |
@@ -109,22 +106,21 @@ First review
 | DR-12  | medium   | SRAM power alone is about 1.3 W/mm2 over a   | Bumps on a 35 um grid for each rail,     | sign-off ir check at both      |
 |        |          | slice. With 50 um bumps and one source point | sign-off sources are the strap area      | levels: slice 0.39971% VDD and |
 |        |          | each, the top's drop was about 2.2% from the | under each 16 um pad. The split is       | 0.37286% VSS at                |
-|        |          | SRAMs alone, against a 1.6% share.           | checked after the first grid run.        | u_issue.tag_sram0, an estimate |
-|        |          |                                              |                                          | on the SRAMs' typical views,   |
-|        |          |                                              |                                          | passes (record Slice sign-off  |
-|        |          |                                              |                                          | on floorplan D, on the grid    |
-|        |          |                                              |                                          | redesigned in the record Slice |
-|        |          |                                              |                                          | floorplan from its flow); top  |
-|        |          |                                              |                                          | 4.96% and 5.19% on the first   |
-|        |          |                                              |                                          | grid that sign-off measured    |
-|        |          |                                              |                                          | (record Top sign-off on the    |
-|        |          |                                              |                                          | frozen RTL), then redesigned;  |
-|        |          |                                              |                                          | the present top grid 0.10% on  |
-|        |          |                                              |                                          | each rail in the flow's own    |
-|        |          |                                              |                                          | analysis (estimate, record Top |
-|        |          |                                              |                                          | flow trial on the routed       |
-|        |          |                                              |                                          | slice's views), not yet judged |
-|        |          |                                              |                                          | by sign-off, open              |
+|        |          | SRAMs alone, against a 1.6% share.           | checked after the first grid run.        | u_issue.tag_sram0 (record      |
+|        |          |                                              |                                          | Slice sign-off on floorplan D, |
+|        |          |                                              |                                          | on the grid redesigned in the  |
+|        |          |                                              |                                          | record Slice floorplan from    |
+|        |          |                                              |                                          | its flow); top 4.96% and 5.19% |
+|        |          |                                              |                                          | on the first grid that sign-   |
+|        |          |                                              |                                          | off measured (record Top sign- |
+|        |          |                                              |                                          | off on the frozen RTL), then   |
+|        |          |                                              |                                          | 0.74471% VDD and 0.67086% VSS  |
+|        |          |                                              |                                          | on the redesigned grid (record |
+|        |          |                                              |                                          | Top sign-off on the signed-off |
+|        |          |                                              |                                          | slice), 1.14% on VDD across    |
+|        |          |                                              |                                          | both levels; all estimates on  |
+|        |          |                                              |                                          | the SRAMs' typical views,      |
+|        |          |                                              |                                          | passes                         |
 +--------+----------+----------------------------------------------+------------------------------------------+--------------------------------+
 | DR-13  | medium   | With one request lane per slice, uniformly   | Each slice takes two requests a cycle.   | top runs workload (4.00        |
 |        |          | hashed traffic from four ports stalls on     | The workload's traffic is stated, and    | requests per cycle) and random |

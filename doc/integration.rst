@@ -9,7 +9,9 @@ Sign-off state
 
 ``baltrum_slice`` is signed off. ``signoff run`` gives SIGNOFF PASS on floorplan D, and the slice's figures in these notes are final (run record Slice sign-off on floorplan D).
 
-``baltrum_top`` is not signed off. Built on the signed-off slice's views, it routes with no violation, and its three ECO stages and its final stage have run. A partial sign-off of that final database passed routing, clocks and parasitics and found two hold misses at host ports and nine driver pins over the slew limit, whose causes were fixed in the second ECO round, which has not been routed again. On that database the register clock arrives at 469.2 ps on average at the slow corner and 302.9 ps at the fast one, with 79.8 ps of clock skew and 39.2 ps of port skew (run record Top route on the signed-off slice). The top's other figures below come from the run named beside each, and the open items stand with their figures in the project's pending list. The top's sign-off replaces all of them.
+``baltrum_top`` is signed off on the slice's views. Built on the signed-off slice, it routes with no violation after each of its ECO rounds, and ``signoff run`` gives SIGNOFF PASS with every check passing: setup +16.0 ps and hold +3.6 ps at the slice views, no pin over a slew limit, 79.8 ps of clock skew and 39.2 ps of port skew, a mean register clock of 469.3 ps at the slow corner and 303.0 ps at the fast one, and no route, DRC or LVS violation (run record Top sign-off on the signed-off slice).
+
+Flat timing of both final netlists with their parasitics (``make flat-timing``) does not pass. It finds hold misses at the fast corner of up to 4.6 ps in the functional mode (33 endpoints) and 11.6 ps in shift (276), at the link response data, link credit and ``scan_in`` inputs of the slices, which sign-off does not see, since the slice's timing view carries no on-chip variation derate and ignores the slew at its input pins. These misses are open, with their figures in the project's pending list. The clock arrivals, hold-buffer area, SLVT share, scan shift and idle power of the final netlists pass.
 
 Pins
 ====
@@ -50,14 +52,14 @@ clock         period    relation
 
 There are no other clocks. The block times every path between ``clk`` and ``axi_clk`` as a synchronous path and has no synchronizer on them, so any phase error between the two pins comes straight out of those paths' margins. In scan shift both clocks run at 10 ns with ``scan_en`` high. Both clocks must run during the resets and whenever the block is used. The block stops its own gated branch when it is idle, so the chip needs no clock gate in front of it.
 
-Inside the block both clocks are balanced to one insertion target. The specification's limits are 590 ps from the ``clk`` pin to every flop and SRAM clock pin, flat across both levels, and 100 ps of skew. The chip's clock tree balances the host network-on-chip against the block's insertion, which the table below gives for every group of sinks. Until that table is written on the released layout, section Sign-off state gives the present top's mean register clock.
+Inside the block both clocks are balanced to one insertion target. The specification's limits are 590 ps from the ``clk`` pin to every flop and SRAM clock pin, flat across both levels, and 100 ps of skew. The chip's clock tree balances the host network-on-chip against the block's insertion, which the table below gives for every group of sinks.
 
 Clock-arrival table
 -------------------
 
 Arrivals are measured on flat timing of both final netlists with their extracted parasitics (``make clock-arrival-table``), in the functional mode at the slow and fast corners with 5% OCV. A group's minimum and maximum are the late arrivals from the ``clk`` or ``axi_clk`` pin of ``baltrum_top`` at its first and last sink, and its skew is their difference. The clock port row of a slice gives the arrival at the first loads of ``clk`` inside that slice. SRAM clock pins are counted by class (``rclk`` and ``wclk`` of the two macros of each class), and top-level flops by their unit in the hub and spine.
 
-The table included here was written on the databases named in its first line, which are the layouts of the frozen RTL (run records Slice on the frozen RTL, routed to GDS, and Top on the frozen RTL, routed to GDS). They predate slice floorplan D and the top's present clock tree, and their routes were not clean, so neither the table nor the check results below it describe the released layout. ``make handoff`` writes the table again from the final databases.
+The table was written from the final databases of both levels named in its first line, those of run record Top sign-off on the signed-off slice. The latest sinks are the read clocks of the map SRAMs, at 553.9 ps at the slow corner, and the earliest the host port entries, so the skew of 92.1 ps at the slow corner and 85.5 ps at the fast corner lies between the hub and the SRAMs of the slices.
 
 .. include:: generated/clock_arrivals.rst
 
@@ -105,15 +107,15 @@ Slice port budgets
 
 Every slice port is registered at the boundary, so each path across it is a flop, a wire and a flop, and it has the period less the setup uncertainty (1,215 ps in the functional mode). The slice's constraints give most of it to the top, which has the spine to cross: 800 ps to spine-edge inputs and 850 ps to spine-edge outputs, leaving 415 ps and 365 ps inside the slice. The cube link ports carry the specification's 440 ps. Minimum delays are 0 ps, so hold at the ports rests on the clock arrivals of both levels.
 
-The tables are written by ``make port-budgets``. The first two come from the slice's hand-off SDC, which is the committed constraints as OpenSTA reads them, and they hold for the released slice, whose constraints have not changed since. The third sets the figure that the routed top gives beside each budget, from the top's final database and parasitics and the slice's Liberty view of the same corner, one OpenROAD session per mode and corner. Like the clock-arrival table, it was last written on the frozen-RTL layouts and does not describe the released layout. Each figure counts from the slice's mean register clock arrival, taken as the arrival at the slice's clock pin in the top (midway between early and late) plus the slice's own mean insertion from its pin, measured on its final database at the same corner. For an input the maximum figure is the latest data arrival at the slice pin and the minimum figure the earliest. For an output the maximum figure is the period less the setup uncertainty and less the time by which the top needs the data for setup, and the minimum figure is the hold uncertainty less the time after which the top can take new data. A maximum figure above its budget is marked (over), a minimum figure below its budget (short). Every group is the worst bit of all eight slices, and bits with no path in a mode (reserved and unread bits, and ``scan_en``, which is held constant in both modes) are counted in the note. The shift mode uses the functional mean insertion of the slice, since the tree is the same.
+The tables are written by ``make port-budgets``. The first two come from the slice's hand-off SDC, which is the committed constraints as OpenSTA reads them, and they hold for the released slice, whose constraints have not changed since. The third sets the figure that the routed top gives beside each budget, from the top's final database and parasitics and the slice's Liberty view of the same corner, one OpenROAD session per mode and corner. Each figure counts from the slice's mean register clock arrival, taken as the arrival at the slice's clock pin in the top (midway between early and late) plus the slice's own mean insertion from its pin, measured on its final database at the same corner. For an input the maximum figure is the latest data arrival at the slice pin and the minimum figure the earliest. For an output the maximum figure is the period less the setup uncertainty and less the time by which the top needs the data for setup, and the minimum figure is the hold uncertainty less the time after which the top can take new data. A maximum figure above its budget is marked (over), a minimum figure below its budget (short). Every group is the worst bit of all eight slices, and bits with no path in a mode (reserved and unread bits, and ``scan_en``, which is held constant in both modes) are counted in the note. The shift mode uses the functional mean insertion of the slice, since the tree is the same.
 
 .. include:: generated/port_budgets.rst
 
-A figure outside its budget means that the slice's own sign-off, which assumed the budget, does not cover that crossing. Flat timing across both levels (``make flat-timing``) is what judges those paths. On those databases, named in the table's first line, three kinds of crossing fall outside:
+A figure outside its budget means that the slice's own sign-off, which assumed the budget, does not cover that crossing. Flat timing across both levels (``make flat-timing``) is what judges those paths. On the final databases, named in the table's first line, three kinds of crossing fall outside:
 
 - The cube link ports exceed 440 ps in both directions at both corners, and the link inputs are short of 0 ps at the fast corner. The specification gives 440 ps at the block's pins and at the slice's pins alike, so nothing is left for the top's edge strip and the difference between the top's and the slice's mean clock arrivals.
-- ``req_credit`` takes about 1 ns of the top at the slow corner against 850 ps, because the returned credit enters the arbiter's grant of the same cycle.
-- Several spine-edge groups are a few tens of ps short of the 0 ps minimum, most of them at one corner only, and in shift ``scan_in`` and ``scan_out`` are over 2 ns, because the top gives its own scan pins the whole 2 ns of the shift budget and the wire to the slice comes on top.
+- ``req_credit`` takes 966.6 ps of the top at the slow corner against 850 ps, because the returned credit enters the arbiter's grant of the same cycle.
+- Several spine-edge groups are up to 29.1 ps short of the 0 ps minimum (``merge_event`` at the slow corner), and in shift ``scan_in`` and ``scan_out`` are over 2 ns, because the top gives its own scan pins the whole 2 ns of the shift budget and the wire to the slice comes on top.
 
 Supply and bumps
 ================
@@ -127,13 +129,12 @@ level                       power, typical corner    static IR drop             
 =========================== ======================== ================================== ======================================
 ``baltrum_slice``, each     48.84 mW (estimate)      0.39971% VDD, 0.37286% VSS         Slice sign-off on floorplan D
                                                      (estimates), against 0.4%
-``baltrum_top``, whole      395.2 mW (estimate), of  0.10% on each rail in the flow's   Top sign-off on the frozen RTL
-block                       which 13.3 mW in the     own analysis (estimate), against   (power), Top flow trial on the routed
-                            top's own cells, on the  1.6%, not judged by sign-off yet   slice's views (drop)
-                            frozen-RTL layout
+``baltrum_top``, whole      405.5 mW (estimate), of  0.74471% VDD, 0.67086% VSS         Top sign-off on the signed-off slice
+block                       which 14.8 mW in the     (estimates), against 1.6%
+                            top's own cells
 =========================== ======================== ================================== ======================================
 
-The slice's drop meets its share, worst at ``u_issue.tag_sram0``, with 0.0003 points to spare on VDD. Its power is that of the slice testbench's ``basic`` run, which the slice's sign-off takes as its workload. The top's power is that of its last sign-off power check, on the frozen-RTL layouts of both levels: its own cells on the top testbench's ``workload`` run, and each slice at the 47.73 mW of the slice's own run at that time. The top's drop comes from the flow's analysis of the present grid with each slice at 47.7 mW, not from sign-off. The power figures are estimates, because they rest on the SRAMs' typical-only views and on the specification's SRAM power of 1.6 mW for each 64x64 macro and 2.2 mW for each 128x64 macro at 800 MHz (96 mW for the 48 macros), which sign-off takes in place of the macros' own Liberty power. With no request pending, the standard-cell power falls to 2.04% of the workload figure (``make idle-power`` on the final netlists of the frozen-RTL layouts, typical corner), against the specification's 15%.
+The slice's drop meets its share, worst at ``u_issue.tag_sram0``, with 0.0003 points to spare on VDD. Its power is that of the slice testbench's ``basic`` run, which the slice's sign-off takes as its workload. The top's power counts its own cells on the top testbench's ``workload`` run and each slice at the 48.84 mW of the slice's own run. The top's drop is worst at a clock buffer of the hub's first band on VDD, and with the slice's drop the VDD rail loses 1.14% across both levels against the specification's 2%. The power figures are estimates, because they rest on the SRAMs' typical-only views and on the specification's SRAM power of 1.6 mW for each 64x64 macro and 2.2 mW for each 128x64 macro at 800 MHz (96 mW for the 48 macros), which sign-off takes in place of the macros' own Liberty power. With no request pending, the standard-cell power falls to 1.95% of the workload figure, 2.48 mW against 127.2 mW (``make idle-power`` on the final netlists and parasitics, typical corner), against the specification's 15%. The top's own cells idle at 10.21% of their workload power, and each slice at about 0.84%.
 
 Scan
 ====
@@ -175,7 +176,7 @@ view                                content
 ``.shift.sdc``
 =================================== ====================================================================
 
-Each timing model is written in an OpenROAD session that has loaded its corner alone, because with several corners loaded the fast view takes the slow corner's clock-to-output. The model's constraints leave the clock port without a driving cell, because the writer would count that cell's delay (about 25 ps) into every arc, and the session refuses a model whose clock port has one. ``scan_en`` is left free in the model, so that it holds both the functional and the shift arcs.
+Each timing model is written in an OpenROAD session that has loaded its corner alone, because with several corners loaded the fast view takes the slow corner's clock-to-output. The model's constraints leave the clock port without a driving cell, because the writer would count that cell's delay (about 25 ps) into every arc, and the session refuses a model whose clock port has one. ``scan_en`` is left free in the model, so that it holds both the functional and the shift arcs. The models' checks carry no on-chip variation derate and have one value for every input slew, so at the slice pins they read better than flat timing, by 17.1 ps for hold at the fast corner on the link inputs and by up to 107.8 ps for setup where a pin sees a slow slew (run record Top sign-off on the signed-off slice). Flat timing of the delivered netlists and parasitics is the reference at the slice boundary.
 
 The kit has one set of extraction rules, so the SPEF files of the three corners of a level hold the same extraction. The SDC files are the committed constraints of each mode as OpenSTA resolves them on the final database with both corners loaded: every port budget is written against the register nearest the mean clock arrival, by ``-reference_pin``, so the files can be read without the sign-off command's SDC procedures. The functional SDC holds ``scan_en`` low by case analysis.
 
