@@ -4,47 +4,64 @@ Baltrum-AOS is the near-memory atomic offload scheduler between a graph-analytic
 
 ![Top level after routing](runs/top_route.png)
 
-The slice gives SIGNOFF PASS on floorplan D (commit 98826fb, run record Slice sign-off on floorplan D). The top is **not signed off**. It has been rebuilt on the views of that slice and routes clean in six passes (run record Top route on the signed-off slice), Its three ECO stages and final stage ran, and a partial sign-off of that database passed routing and clocks and found two hold misses at host ports and nine driver pins over the slew limit; their causes are fixed in the second ECO round, which has not been routed again (same record). The picture above is the top of this flow after its three ECO stages, before the second round's fix (`make pictures` drawing; `runs/top_clock.png` shows its clock wires with the hub's units in colour). The RTL was frozen at commit c7e9a91, and from there on every RTL change needs a reason from a report, a design review finding or a failing test. One change has been made since, for a setup miss of the routed top: the host response ports take ready into a register with a skid entry (commit 0b94ce2, run record Workload bound, host response ready and mutant review). The open items stand with their figures in `signoff/pending`, and the way to the present floorplans is told in the run records under runs/.
+Both levels are signed off: `signoff run` gives SIGNOFF PASS for the slice on floorplan D (commit 98826fb, run record Slice sign-off on floorplan D) and for the top built on that slice's views (flow of commit 67074ce, run record Top sign-off on the signed-off slice). The project's own flat timing across both levels still fails: the slice's timing view, by which sign-off times the top, reads better than flat timing by up to 107.8 ps, and flat timing finds hold misses of up to 4.6 ps (functional) and 11.6 ps (shift) at the fast corner on link and scan inputs into the slices. Release 1.0 has not been made. The picture above is the routed top of that sign-off (`make pictures`; `runs/top_clock.png` shows its clock wires with the hub's units in colour).
+
+The RTL was frozen at commit c7e9a91, and from there on every RTL change needs a reason from a report, a design review finding or a failing test. One change has been made since, for a setup miss of the routed top: the host response ports take ready into a register with a skid entry (commit 0b94ce2, run record Workload bound, host response ready and mutant review). The open items stand with their figures in `signoff/pending`, and the way to the present floorplans is told in the run records under runs/.
 
 ## Targets and results
 
-Figures come from the run named in each row, on the frozen RTL (commit c7e9a91) unless the row names a later commit. Figures that rest on the SRAMs' typical-only views or on the slice's Liberty view are estimates.
+Each row names the run that gave its figure and the commit of the files that run was made from. Figures that rest on the SRAMs' typical-only views, or on the slice's Liberty view where flat timing has not judged them, are estimates.
 
-| target | specification | measured | run |
-|---|---|---|---|
-| requests accepted per cycle, workload | 4.00 | 4.000 at each of seeds 1 to 20, and with one slice held at the admissible bound at seeds 1 to 4 | `make workload-seeds` (commit 0b94ce2) |
-| requests per cycle, uniformly hashed | reported | 3.93 | top bench, `test=random` |
-| same-address merges per cycle | 1.00 | 1.00 | top bench, `test=merge` |
-| host port to cube link, no contention | at most 10 cycles | 10 cycles, every pair | top bench, `test=idle` |
-| line and branch coverage | 90% each | slice 100% and 100%, top 99.8% and 99.3% | `make ci`, and the sign-off runs at both levels |
-| mutants caught (sign-off's draw) | 26 of 30, and 14 of 20 in control logic | slice 28 of 30 and 20 of 20 (survivors 17 and 23 are equivalent), top 30 of 30 and 19 of 20 (survivor 104, the lost reset of slice 2's issue decision, seen only in link request data while valid is low, which the interface does not define) | `make ci` (sign-off mutants at both levels, commit 99c356f) |
-| ordering at a takeover (DR-25) | no request passes an older one to its word | passes, three rounds | slice bench, `test=parked_takeover` |
-| control outputs known after reset | no X or Z | 21 outputs known for 288 cycles | `make four-state` (in `make ci`) |
-| slice outline | 1.5:1 at 53% | 143.424 x 95.040 um = 13,631.0 um2 at 52.9% (floorplan) | `make slice-place` |
-| top die | plan estimate 290 x 365 um | 338.958 x 412.830 um = 139,932.0 um2 | `make top-floorplan` |
-| channels between slices | at most 12 um, no cells | 4 um, no cells | `make top-place` |
-| slice routing | no violation | last floorplan 1,044 after five passes; floorplan B 0 after 34 passes (4 h 0 min); floorplan D 5 in its 17th pass (4 h 50 min), stopped; floorplan D with the clock ribs 0 after 11 passes (3 h 0 min), and 0 after each of its two ECO rounds (run records Slice ECO on floorplan D, Slice sign-off on floorplan D) | `make slice-route` (commit 804242d, no pass limit; commit b75d9f3 for the clock ribs); `make slice-eco` (commit 98826fb) |
-| top routing | no violation | 0 after six passes (2 h 4 min at eight threads) on the signed-off slice's views, ECO rounds still to route (run record Top route on the signed-off slice); earlier, 212 after four passes on the frozen-RTL slice | `make top-route` (checkout at commit afc0fd6) |
-| clock insertion, skew | 590 ps flat, 100 ps | slice alone 238.4 to 295.4 ps on the frozen-RTL layout, and 237.9 to 344.4 ps at the slow corner on the extracted routes of floorplan B (run record Slice on floorplan B routed clean, ECO and clock tree); flat on the final parasitics 572.7 ps at the slow corner, and 121.1 ps of skew at the fast one; floorplan D at its global route 233.3 to 384.3 ps at the slow corner with the stock tree, and 318.4 to 362.4 ps with the clock ribs (run record Slice clock ribs between the SRAM columns, commit b75d9f3), 291.4 to 336.9 ps on its extracted routes; with the top's trunk on M6 and M7, flat 464.8 to 531.8 ps and 67.0 ps of skew at the top's global route, on views of the routed slice (estimate, run record Top spine trunk on M6 and M7, commit 944e681); the signed-off slice on floorplan D, mean register clock 294.5 ps at the slow corner with 38.7 ps of skew (run record Slice sign-off on floorplan D) | `make slice-cts`, `make clock-arrivals`, `signoff run` |
-| setup and hold, flat across both levels | 0 ps | setup -20.5 ps (slow, functional), hold -41.7 ps (fast, functional) and -50.9 ps (fast, shift) | `make flat-timing` |
-| scan shift through every chain | every chain shifts | 4 slice chains and 36 top chains (65,675 flops) pass on the final netlists | `make scan-shift` |
-| hold buffers | under 10% of cell area | slice 4.10% on floorplan D (3,534 cells, 257.6 of 6,279.0 um2, the check's hold-area script on the slice's final database alone), top 11.70% on its last layout; the new top flow 8.47% at its global route (trial on the floorplan-B slice views, commit d5fad7a) | `make hold-area` on the final databases |
-| SLVT share | at most 28% of cells | slice 3.18%, top 0.41%, whole design 2.97% | `make slvt-share` on the final netlists |
-| slice cells | plan 26,000 placed | 39,090 synthesized, 39,632 placed and 44,755 routed on floorplan D (run record Slice sign-off on floorplan D) | `make slice-synth`, `make slice-place`, `make slice-eco`, and `make slice-unit-cells` for the units |
-| top cells | plan 18,000 synthesized | 15,403 synthesized, 29,896 routed; 16,304 synthesized with the skid entries | `make top-synth`, `make top-route` |
-| idle standard-cell power | at most 15% of workload | 2.04% (2.38 mW idle against 117.0 mW, typical corner; top 11.19%, each slice 0.84%) | `make idle-power` on the final netlists and parasitics |
-| static IR drop | 2% (0.4% slice, 1.6% top) | slice on floorplan D 0.39971% VDD and 0.37286% VSS at `u_issue.tag_sram0`, an estimate (the last layout 1.06% and 1.12%); top 4.96% VDD and 5.19% VSS, worst inside the upper slices, on the last layout | `signoff run` at each level |
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS on floorplan D: 28 checks pass, setup +1.1 ps and hold +4.3 ps, no slew miss, port skew 14.9 ps, 0 route and DRC violations; the IR drop passes by 0.0003 points | `signoff run signoff/baltrum_slice.toml --record` (commit 98826fb, run record Slice sign-off on floorplan D) |
-| design power, workload | reported | 395.2 mW at the typical corner, 47.7 mW a slice (an estimate, on the SRAMs' typical views) | `signoff run signoff/baltrum_top.toml --record` |
-| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 21 checks pass, including gatesim, power, rtl, coverage and mutants; routing, ir, drc, lvs, slack, clocks, electrical and levels are open with their rows in `signoff/pending` | `signoff run signoff/baltrum_top.toml --record` (runs/, top sign-off record) |
+| target | specification | measured | run | commit |
+|---|---|---|---|---|
+| requests accepted per cycle, workload | 4.00 | 4.000 at each of seeds 1 to 20, and with one slice held at the admissible bound at seeds 1 to 4 | `make workload-seeds` | 99c356f |
+| requests per cycle, uniformly hashed | reported | 3.93 | top bench, `test=random`, in the top's sign-off | 67074ce |
+| same-address merges per cycle | 1.00 | 1.00 | top bench, `test=merge`, in the top's sign-off | 67074ce |
+| host port to cube link, no contention | at most 10 cycles | 10 cycles, every pair | top bench, `test=idle`, in the top's sign-off | 67074ce |
+| line and branch coverage | 90% each | slice 100% and 100%, top 99.8% and 99.3% | `make ci`, and the sign-off runs at both levels | 99c356f |
+| mutants caught (sign-off's draw) | 26 of 30, and 14 of 20 in control logic | slice 28 of 30 and 20 of 20 (survivors 17 and 23 are equivalent), top 30 of 30 and 19 of 20 (survivor 104, the lost reset of slice 2's issue decision, seen only in link request data while valid is low, which the interface does not define) | `make ci` (sign-off mutants at both levels) | 99c356f |
+| ordering at a takeover (DR-25) | no request passes an older one to its word | passes, three rounds | slice bench, `test=parked_takeover` | 99c356f |
+| control outputs known after reset | no X or Z | 21 outputs known for 288 cycles | `make four-state` (in `make ci`) | 99c356f |
+| slice outline | 1.5:1 at 53% | 143.424 x 95.040 um = 13,631.0 um2 at 52.9% (floorplan) | `make slice-place` | 98826fb |
+| top die | plan estimate 290 x 365 um | 338.958 x 412.830 um = 139,932.0 um2 | `make top-floorplan` | 67074ce |
+| channels between slices | at most 12 um, no cells | 4 um, no cells | `make top-place` | 67074ce |
+| slice routing | no violation | 0 after 11 passes (3 h 0 min), and 0 after each of its two ECO rounds (run records Slice route with the clock ribs, Slice ECO on floorplan D, Slice sign-off on floorplan D) | `make slice-route`, `make slice-eco` | 98826fb |
+| top routing | no violation | 0 after six passes (2 h 4 min at eight threads), and 0 after each of its two ECO rounds (run records Top route on the signed-off slice, Top sign-off on the signed-off slice) | `make top-route`, `make top-eco` | 67074ce |
+| clock insertion, skew | 590 ps flat, 100 ps | flat on the final netlists and parasitics: 461.8 to 553.9 ps at the slow corner (92.1 ps of skew) and 286.9 to 372.4 ps at the fast corner (85.5 ps) | `make clock-arrivals` | 67074ce |
+| setup and hold, flat across both levels | 0 ps | setup +1.1 ps (slow, functional); hold -4.6 ps (fast, functional, 33 endpoints) and -11.6 ps (fast, shift, 276); 28 of 72 checks fail, 24 of them where the slice view reads better than flat by more than 6 ps | `make flat-timing` | 67074ce |
+| scan shift through every chain | every chain shifts | 4 slice chains (7,589 flops) and 36 top chains through all eight slices (65,987 flops) shift, 2,026 cycles at 10 ns | `make scan-shift` on the final netlists | 67074ce |
+| hold buffers | under 10% of cell area | slice 4.10% (3,534 cells), top 8.76% (4,471 cells), whole design 4.48% | `make hold-area` on the final databases | 67074ce |
+| SLVT share | at most 28% of cells | slice 3.71%, top 3.85%, whole design 3.72% | `make slvt-share` on the final netlists | 67074ce |
+| slice cells | plan 26,000 placed | 39,090 synthesized, 39,632 placed and 44,755 routed on floorplan D (run record Slice sign-off on floorplan D) | `make slice-synth`, `make slice-place`, `make slice-eco`, and `make slice-unit-cells` for the units | 98826fb |
+| top cells | plan 18,000 synthesized | 16,304 synthesized, 28,754 in the final database beside the slices | `make top-synth`, `make slvt-share` | 67074ce |
+| idle standard-cell power | at most 15% of workload | 1.95% (2.48 mW idle against 127.2 mW, typical corner; top 10.21%, each slice about 0.84%) | `make idle-power` on the final netlists and parasitics | 67074ce |
+| static IR drop | 2% (0.4% slice, 1.6% top) | slice 0.39971% VDD and 0.37286% VSS at `u_issue.tag_sram0`; top 0.74471% VDD and 0.67086% VSS, 1.14% on VDD for both levels together (estimates) | `signoff run` at each level | 98826fb, 67074ce |
+| design power, workload | reported | 405.5 mW at the typical corner, each slice at the 48.84 mW of its own run (an estimate, on the SRAMs' typical views) | `signoff run signoff/baltrum_top.toml --record` | 67074ce |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS on floorplan D: setup +1.1 ps and hold +4.3 ps, no slew miss, port skew 14.9 ps, 0 route and DRC violations; the IR drop passes by 0.0003 points | `signoff run signoff/baltrum_slice.toml --record` | 98826fb |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass; setup +16.0 ps and hold +3.6 ps, no slew miss, clock skew 79.8 ps and port skew 39.2 ps, 0 route violations (563,906 um of wire), 0 judged DRC markers on 286 of 1,428 windows, LVS and levels pass | `signoff run signoff/baltrum_top.toml --record` | 67074ce |
 
-The slice signed off on floorplan D holds 44,755 standard cells after routing. With eight such slices and the top of its last layout (29,896 cells, routed on the frozen-RTL slice), the design comes to 387,936 cells, 1.73 times the requirement's estimate of about 224,000 placed cells; the top's figure will change when it is rebuilt on the signed-off slice. Most of the excess is in the slice, which synthesizes to 39,090 cells against the plan's 24,000, because the in-flight table and the vault queues carry the state that the ordering rules need (the specification derives the size from its units). Placement, the clock tree, routing and the ECO rounds add 5,665 cells a slice, most of them 3,534 hold buffers and 1,514 clock-tree cells (the specification, section Cells from synthesis to routing). `REPLAY_DEPTH` stays at 8 because smaller depths lower the uniformly hashed rate (runs/, slice synthesis record).
+The design holds 386,794 standard cells after routing: eight slices of 44,755 and the top's 28,754 (`make slvt-share` on the final netlists). That is 1.73 times the requirement's estimate of about 224,000 placed cells. Most of the excess is in the slice, which synthesizes to 39,090 cells against the plan's 24,000, because the in-flight table and the vault queues carry the state that the ordering rules need (the specification derives the size from its units). Placement, the clock tree, routing and the ECO rounds add 5,665 cells a slice, most of them 3,534 hold buffers and 1,514 clock-tree cells (the specification, section Cells from synthesis to routing). `REPLAY_DEPTH` stays at 8 because smaller depths lower the uniformly hashed rate (run record Slice first synthesis and replay depth).
 
 ## Closed and open
 
-Met: function, coverage and mutants at both levels, the workload rate and the four-state simulation (`make ci`), and the slice's sign-off with every check passing. Scan shift, SLVT share and idle power passed on the final netlists of the last full build, on the frozen-RTL slice, and are to run again on the new ones.
+Met: function, coverage and mutants at both levels, the workload rate and the four-state simulation (`make ci`); sign-off of both levels with every check passing; and, on the final netlists and databases, the clock arrivals, hold-buffer area, SLVT share, scan shift and idle power.
 
-Open, each with its figure in `signoff/pending`: the top's routing, LVS, DRC, slack, electrical, clock, IR and levels checks, which wait for the top's ECO rounds, final stage and sign-off on the signed-off slice; and the project's flat timing, clock-arrival and hold-area checks on both final netlists. The hand-off views of the slice are built (`make handoff`), and the top's views, the port-budget and clock-arrival tables and release 1.0 follow the top's sign-off.
+Open:
+
+- Flat timing (`signoff/pending`, row flat_timing). The slice's timing view carries no on-chip variation derate, is written with an ideal clock port, and its single-value checks miss large input slews, so sign-off, which times the top by that view, does not see the hold misses that flat timing finds at the link and scan inputs of the slices. A trial view with derated margins tabled over input slew, the top's clock slew at the slice pin, and a wider early/late derate on the view's clock-to-output arcs brought every comparison within 6 ps on the same layout (run record Top sign-off on the signed-off slice). The views are to be written again and the top rebuilt on them.
+- Release 1.0. `make signoff` from a fresh clone has not run end to end. One such run, from a clone of commit 89d42b1, rebuilt the slice through its global route with every database identical to the signed-off slice's, and its detailed route was then killed when the machine ran out of memory (run record Top sign-off on the signed-off slice). The hand-off views are built by `make handoff` from the final databases.
+
+## Hand-off views
+
+`make handoff` writes these views to `build/handoff` from the final databases of both levels, with a manifest of their hashes, and writes the port-budget and clock-arrival tables of the integration notes to `doc/generated`. None of the views is committed.
+
+| view | file under `build/handoff` |
+|---|---|
+| slice abstract | `slice/baltrum_slice.lef` |
+| slice timing models, slow, typical and fast corners | `slice/baltrum_slice_slow.lib`, `_typical.lib`, `_fast.lib` |
+| slice netlist, parasitics of each corner, constraints of each mode, layout | `slice/baltrum_slice.v`, `slice/baltrum_slice_*.spef`, `slice/baltrum_slice.func.sdc`, `.shift.sdc`, `slice/baltrum_slice.gds` |
+| top layout with all eight slices, abstract | `top/baltrum_top.gds`, `top/baltrum_top.lef` |
+| top netlist, parasitics of each corner, constraints of each mode | `top/baltrum_top.v`, `top/baltrum_top_*.spef`, `top/baltrum_top.func.sdc`, `.shift.sdc` |
 
 ## Layout of the repository
 
