@@ -56,7 +56,7 @@ SLICE_VIEW_INPUTS := $(SLICE_BUILD)/$(SLICE_VIEW_STAGE).odb $(if $(filter 6_fina
 SLICE_VIEW_ENV := FLOW_DATABASE=$(SLICE_BUILD)/$(SLICE_VIEW_STAGE).odb \
   FLOW_SPEF=$(if $(filter 6_final,$(SLICE_VIEW_STAGE)),$(SLICE_BUILD)/6_final.spef)
 $(SLICE_BUILD)/views.stamp: $(SLICE_VIEW_INPUTS) FORCE
-	$(call stamp,$(SLICE_VIEW_INPUTS) $(addprefix flow/lib/,timing_model.tcl platform.tcl rc.tcl) $(SLICE_FLOW)/setup.tcl $(SLICE_SDC))
+	$(call stamp,$(SLICE_VIEW_INPUTS) $(addprefix flow/lib/,timing_model.tcl view_checks.py platform.tcl rc.tcl) $(SLICE_FLOW)/setup.tcl $(SLICE_SDC))
 
 $(SLICE_BUILD)/1_synth.v: $(SLICE_BUILD)/synth.stamp
 	$(call run,1_synth,$(SLICE_ENV) yosys -c flow/lib/synth.tcl)

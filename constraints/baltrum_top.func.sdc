@@ -14,6 +14,15 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # on-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
+# The slice's timing view carries its checks with the slice's derates in them, but its
+# clock-to-output arcs without them, since write_timing_model sets derates aside. Those arcs run
+# through the slice's clock tree, flop and output logic, SRAM read paths among them, and the view
+# has one arc for early and late alike. These factors on the slice instances bring the top, timed
+# through the view, within 6 ps of flat timing on the same layout at both corners and in both modes
+# (record Top sign-off on the signed-off slice). In a flat session the slices are hierarchical
+# instances, which a derate does not reach, so flat timing is unchanged by them.
+set_timing_derate -cell_delay -early 0.915 [get_cells u_slice*]
+set_timing_derate -cell_delay -late 1.07 [get_cells u_slice*]
 
 # test
 # scan_en is held low so that the root gate and every inferred gate pass their functional enable only.

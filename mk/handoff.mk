@@ -57,7 +57,7 @@ define handoff_copy
 endef
 
 $(HANDOFF_WORK)/slice.stamp: FORCE
-	$(call handoff_stamp,$(HANDOFF_SLICE_INPUTS),flow/lib/timing_model.tcl flow/lib/platform.tcl flow/lib/corners.tcl \
+	$(call handoff_stamp,$(HANDOFF_SLICE_INPUTS),flow/lib/timing_model.tcl flow/lib/view_checks.py flow/lib/platform.tcl flow/lib/corners.tcl \
 	  flow/lib/rc.tcl flow/baltrum_slice/setup.tcl constraints/baltrum_slice.func.sdc constraints/baltrum_slice.shift.sdc)
 
 # the top's constraints are resolved against the slice's own views
@@ -181,6 +181,9 @@ handoff-bad:
 	  FLOW_VIEW_OUT=$(HANDOFF_WORK)/bad/clock_driver.lib $(HANDOFF_OPENROAD) flow/lib/timing_model.tcl,\
 	  "^ERROR clock port clk has slew_max",2)
 	@[ ! -e $(HANDOFF_WORK)/bad/clock_driver.lib ] || { echo "clock_driver: the view was kept"; exit 1; }
+	$(call expect_handoff_fault,view_checks,python3 flow/lib/view_checks.py tests/cases/view_checks/stock.lib \
+	  tests/cases/view_checks/margins_missing.txt $(HANDOFF_WORK)/bad/view_checks.lib 320,"^ERROR no hold margin for d.0. fall at slew 40",1)
+	@[ ! -e $(HANDOFF_WORK)/bad/view_checks.lib ] || { echo "view_checks: the view was written"; exit 1; }
 
 port-budgets-bad:
 	$(call expect_handoff_fault,missing_top,python3 scripts/port_budgets.py --slice-database $(HANDOFF_SLICE_FINAL).odb \
