@@ -11,7 +11,7 @@ Sign-off state
 
 ``baltrum_top`` is signed off on the slice's views. Built on the signed-off slice, it routes with no violation after each of its ECO rounds, and ``signoff run`` gives SIGNOFF PASS with every check passing: setup +16.0 ps and hold +3.6 ps at the slice views, no pin over a slew limit, 79.8 ps of clock skew and 39.2 ps of port skew, a mean register clock of 469.3 ps at the slow corner and 303.0 ps at the fast one, and no route, DRC or LVS violation (run record Top sign-off on the signed-off slice).
 
-Flat timing of both final netlists with their parasitics (``make flat-timing``) does not pass. It finds hold misses at the fast corner of up to 4.6 ps in the functional mode (33 endpoints) and 11.6 ps in shift (276), at the link response data, link credit and ``scan_in`` inputs of the slices, which sign-off does not see, since the slice's timing view carries no on-chip variation derate and ignores the slew at its input pins. These misses are open, with their figures in the project's pending list. The clock arrivals, hold-buffer area, SLVT share, scan shift and idle power of the final netlists pass.
+Flat timing of both final netlists with their parasitics (``make flat-timing``) does not pass. It finds hold misses at the fast corner of up to 4.6 ps in the functional mode (33 endpoints) and 11.6 ps in shift (276), at the link response data, link credit and ``scan_in`` inputs of the slices, which sign-off does not see, since the slice's timing view that this top was built on carried no on-chip variation derate and ignored the slew at its input pins. The flow now writes the views with derated checks over input slew (section Hand-off views, from commit a09a6a6); the top has not yet been rebuilt and signed off on them, so these misses are open, with their figures in the project's pending list. The clock arrivals, hold-buffer area, SLVT share, scan shift and idle power of the final netlists pass.
 
 Pins
 ====
@@ -176,7 +176,7 @@ view                                content
 ``.shift.sdc``
 =================================== ====================================================================
 
-Each timing model is written in an OpenROAD session that has loaded its corner alone, because with several corners loaded the fast view takes the slow corner's clock-to-output. The model's constraints leave the clock port without a driving cell, because the writer would count that cell's delay (about 25 ps) into every arc, and the session refuses a model whose clock port has one. ``scan_en`` is left free in the model, so that it holds both the functional and the shift arcs. The models' checks carry no on-chip variation derate and have one value for every input slew, so at the slice pins they read better than flat timing, by 17.1 ps for hold at the fast corner on the link inputs and by up to 107.8 ps for setup where a pin sees a slow slew (run record Top sign-off on the signed-off slice). Flat timing of the delivered netlists and parasitics is the reference at the slice boundary.
+Each timing model is written in an OpenROAD session that has loaded its corner alone, because with several corners loaded the fast view takes the slow corner's clock-to-output. The model stands for the slice inside the top. Its clock port gets the top's clock slew at the slice's clock pin (41 ps late and 30 ps early at the slow corner, 34 and 24 at the typical one, 31 and 22 at the fast one, the extremes over the eight slice clock pins of the routed top), and no input gets a driving cell, since the writer would count that cell's delay into every arc (about 25 ps on the clock port) while the top times its own driver and wire into each pin; the session refuses a model whose clock port has a driver. ``write_timing_model`` sets the derates aside and gives each input one setup and one hold value at one slew. So the session measures each data input's setup and hold margin in the slice alone, with the slice's on-chip variation and SRAM derates in place and no clock uncertainty (the top applies its own), at input slews of 5, 10, 20, 40, 80, 160, 320 and 640 ps, and writes them into the model as tables over the pin's slew. Each data input also gets the sign-off slew limit of 320 ps as its ``max_transition``, so the top's flow and sign-off hold the slew at the slice pins. The model's clock-to-output arcs still carry no derate, so the top's constraints derate the slice instances' cell delays by 0.915 early and 1.07 late; a flat session, where the slices are hierarchical instances, is not affected by it. With these views and that derate, the top timed through the views came within 6 ps of flat timing on the same layout in every comparison (run record Top sign-off on the signed-off slice, trial views); before, the views read better than flat timing by 17.1 ps for hold at the fast corner on the link inputs and by up to 107.8 ps for setup where a pin sees a slow slew. ``scan_en`` is left free in the model, so that it holds both the functional and the shift arcs. Flat timing of the delivered netlists and parasitics remains the reference at the slice boundary.
 
 The kit has one set of extraction rules, so the SPEF files of the three corners of a level hold the same extraction. The SDC files are the committed constraints of each mode as OpenSTA resolves them on the final database with both corners loaded: every port budget is written against the register nearest the mean clock arrival, by ``-reference_pin``, so the files can be read without the sign-off command's SDC procedures. The functional SDC holds ``scan_en`` low by case analysis.
 

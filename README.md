@@ -4,7 +4,7 @@ Baltrum-AOS is the near-memory atomic offload scheduler between a graph-analytic
 
 ![Top level after routing](runs/top_route.png)
 
-Both levels are signed off: `signoff run` gives SIGNOFF PASS for the slice on floorplan D (commit 98826fb, run record Slice sign-off on floorplan D) and for the top built on that slice's views (flow of commit 67074ce, run record Top sign-off on the signed-off slice). The project's own flat timing across both levels still fails: the slice's timing view, by which sign-off times the top, reads better than flat timing by up to 107.8 ps, and flat timing finds hold misses of up to 4.6 ps (functional) and 11.6 ps (shift) at the fast corner on link and scan inputs into the slices. Release 1.0 has not been made. The picture above is the routed top of that sign-off (`make pictures`; `runs/top_clock.png` shows its clock wires with the hub's units in colour).
+Both levels are signed off: `signoff run` gives SIGNOFF PASS for the slice on floorplan D (commit 98826fb, run record Slice sign-off on floorplan D) and for the top built on that slice's views (flow of commit 67074ce, run record Top sign-off on the signed-off slice). The project's own flat timing across both levels still fails: the slice's timing view, by which sign-off times the top, reads better than flat timing by up to 107.8 ps, and flat timing finds hold misses of up to 4.6 ps (functional) and 11.6 ps (shift) at the fast corner on link and scan inputs into the slices. From commit a09a6a6 the flow writes the slice's timing views with derated checks over input slew, so that sign-off sees those misses; the top has not yet been rebuilt and signed off on the new views. Release 1.0 has not been made. The picture above is the routed top of that sign-off (`make pictures`; `runs/top_clock.png` shows its clock wires with the hub's units in colour).
 
 The RTL was frozen at commit c7e9a91, and from there on every RTL change needs a reason from a report, a design review finding or a failing test. One change has been made since, for a setup miss of the routed top: the host response ports take ready into a register with a skid entry (commit 0b94ce2, run record Workload bound, host response ready and mutant review). The open items stand with their figures in `signoff/pending`, and the way to the present floorplans is told in the run records under runs/.
 
@@ -48,7 +48,7 @@ Met: function, coverage and mutants at both levels, the workload rate and the fo
 
 Open:
 
-- Flat timing (`signoff/pending`, row flat_timing). The slice's timing view carries no on-chip variation derate, is written with an ideal clock port, and its single-value checks miss large input slews, so sign-off, which times the top by that view, does not see the hold misses that flat timing finds at the link and scan inputs of the slices. A trial view with derated margins tabled over input slew, the top's clock slew at the slice pin, and a wider early/late derate on the view's clock-to-output arcs brought every comparison within 6 ps on the same layout (run record Top sign-off on the signed-off slice). The views are to be written again and the top rebuilt on them.
+- Flat timing (`signoff/pending`, row flat_timing). The slice's timing view that the signed-off top was built on carried no on-chip variation derate, was written with an ideal clock port, and its single-value checks missed large input slews, so sign-off, which times the top by that view, does not see the hold misses that flat timing finds at the link and scan inputs of the slices. From commit a09a6a6 the flow writes the views with setup and hold tables over input slew measured with the slice's derates, the top's clock slew at the slice clock pin, no input driver and a 320 ps slew limit on every input, and the top's constraints derate the views' clock-to-output arcs; a trial of these views brought every comparison with flat timing within 6 ps on the same layout (run record Top sign-off on the signed-off slice). The top has not yet been rebuilt and signed off on them, so the sign-off figures above are those of the flow of commit 67074ce.
 - Release 1.0. `make signoff` from a fresh clone has not run end to end. One such run, from a clone of commit 89d42b1, rebuilt the slice through its global route with every database identical to the signed-off slice's, and its detailed route was then killed when the machine ran out of memory (run record Top sign-off on the signed-off slice). The hand-off views are built by `make handoff` from the final databases.
 
 ## Hand-off views
