@@ -68,7 +68,10 @@ for {set chain 0} {$chain < 36} {incr chain} {
   lappend clk_scan_inputs "scan_in\[$chain\]"
   lappend clk_scan_outputs "scan_out\[$chain\]"
 }
-set_input_delay {*}[at_mean_arrival clk] -max 250 [get_ports scan_en]
+# scan_en changes only while the shift clock runs at 10 ns. Where the flow leaves it free, to repair
+# the shift paths' hold, it is given the whole cycle, as at the slice, whose own tree to every scan
+# flop and clock gate takes 440 to 470 ps of it at the slow corner by the slice's timing view.
+set_input_delay {*}[at_mean_arrival clk] -max 0 [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival clk] -max 250 [get_ports $clk_scan_inputs]
 set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports $clk_scan_inputs]
