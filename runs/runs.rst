@@ -208,6 +208,26 @@ Each row is one run of a flow stage on the committed RTL of its time. Timing is 
 | top, signoff run        | sign-off       | +16.0    |           | +3.6      |          | 0   | 4,463.4             |
 | --record (67074ce)      |                |          |           |           |          |     |                     |
 +-------------------------+----------------+----------+-----------+-----------+----------+-----+---------------------+
+| top on the derated      | clock tree,    | -40.8    | -104.9    | +4.7      | not run  | n/a | 4,381.2 (28,052)    |
+| slice views (make top-  | stopped        |          |           |           |          |     |                     |
+| final, a09a6a6)         |                |          |           |           |          |     |                     |
++-------------------------+----------------+----------+-----------+-----------+----------+-----+---------------------+
+| top on the derated      | placement      | +114.8   | 0         | -10.1     | not run  | n/a | 3,837.2 (23,188)    |
+| slice views, scan_en    |                |          |           |           |          |     |                     |
+| whole cycle (make top-  |                |          |           |           |          |     |                     |
+| final, afbc1c7)         |                |          |           |           |          |     |                     |
++-------------------------+----------------+----------+-----------+-----------+----------+-----+---------------------+
+| same run                | clock tree     | +8.3     | 0         | +4.7      | not run  | n/a | 4,379.6 (28,111)    |
++-------------------------+----------------+----------+-----------+-----------+----------+-----+---------------------+
+| same run                | global route   | -26.1;   | ; 0       | -8.6;     | 0        | n/a |                     |
+|                         | and repair     | +5.2     |           | +4.9      |          |     |                     |
++-------------------------+----------------+----------+-----------+-----------+----------+-----+---------------------+
+| same run                | detailed       | -20.5    | -204.8    | -29.1     |          | 0   |                     |
+|                         | route, seven   |          |           |           |          |     |                     |
+|                         | passes (2 h 2  |          |           |           |          |     |                     |
+|                         | min), timed    |          |           |           |          |     |                     |
+|                         | extracted      |          |           |           |          |     |                     |
++-------------------------+----------------+----------+-----------+-----------+----------+-----+---------------------+
 
 Cell counts are in parentheses. The top's figures leave out the slices, which are timed through the slice's Liberty view, written from its placed database up to top placement and from its clock-tree database after it. Hold is before hold repair at placement and after it from the clock tree on. Overflow is a global-route figure. The slice's first global route was stopped before it printed one. At global route the slice's figures are before and after the repair on the routes, and at the ECO they are on extracted parasitics, before and after the Vt swaps. The top's setup figures leave ``scan_en`` free, as the flow does, and its worst path starts there.
 
@@ -241,5 +261,6 @@ Records:
 - Top global route on the floorplan-D slice views
 - Top route on the signed-off slice
 - Top sign-off on the signed-off slice
+- Top rebuilt on the derated slice views
 
 Pictures: ``slice_place.png``, ``top_place.png``, ``slice_route.png``, ``top_route.png`` and ``top_clock.png`` (``make pictures``); the two top pictures after routing are of the final database of the record Top sign-off on the signed-off slice.

@@ -1,0 +1,83 @@
+=======================================
+Top rebuilt on the derated slice views
+=======================================
+
+The record Top sign-off on the signed-off slice found that the slice's timing views read better than flat timing at the slice pins, and a trial outside the flow showed views that agree with it. This run writes the views that way in the flow (commit a09a6a6) and rebuilds the top on them from placement with ``make top-final`` at eight threads, on the signed-off slice's final database, which did not change. A release run from a fresh clone shared the machine from the top's placement on (eight threads as well). The run had not ended when this record was written; it stands at the first ECO round.
+
+Views
+-----
+
+``flow/lib/timing_model.tcl`` writes each view in a session of its corner alone, as before, and now:
+
+- gives the clock port the top's clock slew at the slice clock pin, measured on the eight slice clock pins of the signed-off top (largest late and smallest early slew, rounded outwards): 41 and 30 ps at the slow corner, 34 and 24 at the typical one, 31 and 22 at the fast one;
+- keeps the slice constraints' driving cell off the data inputs while it reads them (a driving cell cannot be taken off once set, and a later input transition does not replace it), and refuses a view whose clock port has a driver, which ``make handoff-bad`` checks as before;
+- measures each data input's setup and hold margin in the slice alone with the constraints' derates in place, no clock uncertainty, the pin at the clock edge and no output constraint, at input slews of 5, 10, 20, 40, 80, 160, 320 and 640 ps, and ``flow/lib/view_checks.py`` writes them into the view as tables over the pin's slew, with a ``max_transition`` of 320 ps on every data input. A margins file that misses a value is refused, and ``make handoff-bad`` checks that.
+
+All three views came out with 10,528 check values for 329 inputs. At the slow corner the margins agree with the trial's within 0.73 ps (its early clock slew was 35 ps against 30 here) and at the fast corner within 0.09 ps. Each view took about 3 minutes. The top's constraints derate the slice instances' cell delays by 0.915 early and 1.07 late, for the views' clock-to-output arcs.
+
+A first look at the signed-off top's database with the new views and constraints, in a plain OpenSTA session of the fast corner alone (not a project check), found no hold miss at the slice pins, but it counted the port budgets from a register clocked at 301.8 ps, where the flat check's resolved constraints of that top use one at 282.4 ps; most likely the new derate, which also stretches the views' clock-tree arcs, moved the mean clock arrival that picks the register. That was not examined further, and the session's figures were not compared with flat timing, which waits for the rebuilt top and ``make flat-timing``.
+
+Scan enable at the clock tree
+-----------------------------
+
+The first start of the rebuild read, after the clock tree:
+
+.. code-block:: text
+
+   wns_ps -40.8
+   tns_ps -104.9
+   Startpoint: scan_en (input port clocked by clk)
+   Endpoint: u_slice7 (rising edge-triggered flip-flop clocked by clk)
+                     -438.0  953.7   library setup time
+                             -40.8   slack (VIOLATED)
+
+Four paths failed, all from ``scan_en`` into slices 7, 6, 4 and 2. The new view asks 438 to 467 ps of setup on ``scan_en`` at the slow corner (the old scalar view 408 ps), since the slice's own enable tree reaches every scan flop and clock gate with the derates in place. The top's functional constraints gave ``scan_en`` 250 ps of outside delay, so its 1,250 ps cycle left the top's own tree about 220 ps. The path exists only in the flow, which leaves the enable free so that shift paths get hold repair: sign-off holds ``scan_en`` low by case analysis in the functional mode and times it at 10 ns in shift. The enable changes only while the shift clock runs at 10 ns, and the slice's constraints already give it the whole cycle. The top's functional constraints now do the same (commit afbc1c7, ``-max 0`` on ``scan_en``), and the build was started again from placement.
+
+Placement to detailed route
+---------------------------
+
++-------------------+------------------------------------------------------------+-------------------------------------------+
+| stage             | this run                                                   | signed-off top, old views                 |
++===================+============================================================+===========================================+
+| placement         | 23,188 cells, 3,837.2 um2; setup +114.8 ps, hold -10.1 ps  | 23,044 cells, 3,843.2 um2; setup +24.1 ps |
+|                   | (ideal clocks)                                             | hold -10.0 ps                             |
++-------------------+------------------------------------------------------------+-------------------------------------------+
+| clock tree        | setup +8.3 ps, hold +4.7 ps; 3,742 hold buffers (7.47% of  | setup +4.5 ps, hold +4.6 ps; 3,425 (6.87%)|
+|                   | cell area); flat insertion 452.9 to 506.7 ps slow (53.9 ps | flat insertion 446.7 to 507.4 ps slow     |
+|                   | skew), 287.7 to 338.3 ps fast (50.6 ps)                    | (60.7 ps), 281.9 to 334.6 ps fast (52.7)  |
++-------------------+------------------------------------------------------------+-------------------------------------------+
+| global route      | 0 overflow, 620,047 um; setup -26.1 ps and hold -8.6 ps    | 0 overflow, 627,455 um in 26 min 47 s     |
+|                   | before repair, +5.2 ps and +4.9 ps after (270 hold         |                                           |
+|                   | buffers); 41 min 11 s of routing, 2,730 s for the stage    |                                           |
++-------------------+------------------------------------------------------------+-------------------------------------------+
+| detailed route    | 0 violations after seven passes (14,753, 3,320, 2,568,     | 0 after six passes                        |
+|                   | 113, 3, 3, 0) in 2 h 2 min; 556,279 um, 365,966 vias;      |                                           |
+|                   | 7,738 s for the stage, peak 16.8 GB                        |                                           |
++-------------------+------------------------------------------------------------+-------------------------------------------+
+| routed, extracted | setup -20.5 ps (TNS -204.8 ps), hold -29.1 ps, 35 slew     | setup -29.8 ps (TNS -563.6 ps), hold      |
+| (first ECO round  | violations                                                 | -18.4 ps, 42 slew violations              |
+| reads)            |                                                            |                                           |
++-------------------+------------------------------------------------------------+-------------------------------------------+
+
+Global route ran five rounds of overflow removal (246 extra iterations, against 148 for the old views) and turned off the non-default rule on more clock nets, but ended with no overflow on any layer and less wire. The routed hold miss is 10.7 ps deeper than on the old views, as expected where the views now show the derated slice paths and slow input slews; the ECO rounds repair hold, setup and slew on the extracted routes as before.
+
+First ECO round
+---------------
+
+.. code-block:: text
+
+   routed: setup -20.5 ps, tns -204.8 ps, hold -29.1 ps, slew violations 35
+   [INFO RSZ-0034] Found 12 slew violations.
+   [INFO RSZ-0038] Inserted 10 buffers in 12 nets.
+   [INFO RSZ-0094] Found 24 endpoints with setup violations.
+   [INFO RSZ-0051] Resized 21 instances: 0 up, 0 up match, 0 down, 21 VT
+   [INFO RSZ-0046] Found 647 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 953 hold buffers.
+   eco: 972 cells added or moved, 12 swapped in place, 978 nets cleared for routing
+
+The round found 647 endpoints under hold and inserted 953 hold buffers, against 639 in the same round on the old views. Its detailed route was running when this record was written.
+
+Open
+----
+
+The second ECO round, the Vt stage, the final database, sign-off of the top and ``make flat-timing`` are still to run on this build; ``make top-final`` resumes from the last finished stage. The figures of the README and of the sign-off records remain those of the signed-off top built on the old views (flow of commit 67074ce).
