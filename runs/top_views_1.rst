@@ -2,7 +2,7 @@
 Top rebuilt on the derated slice views
 =======================================
 
-The record Top sign-off on the signed-off slice found that the slice's timing views read better than flat timing at the slice pins, and a trial outside the flow showed views that agree with it. This run writes the views that way in the flow (commit a09a6a6) and rebuilds the top on them from placement with ``make top-final`` at eight threads, on the signed-off slice's final database, which did not change. A release run from a fresh clone shared the machine from the top's placement on (eight threads as well). The run had not ended when this record was written; it stands at the first ECO round.
+The record Top sign-off on the signed-off slice found that the slice's timing views read better than flat timing at the slice pins, and a trial outside the flow showed views that agree with it. This run writes the views that way in the flow (commit a09a6a6) and rebuilds the top on them from placement with ``make top-final`` at eight threads, on the signed-off slice's final database, which did not change. A release run from a fresh clone shared the machine from the top's placement on (eight threads as well). The run had not ended when this record was written; it stands in the first ECO round, whose route must be run again.
 
 Views
 -----
@@ -75,9 +75,16 @@ First ECO round
    [INFO RSZ-0032] Inserted 953 hold buffers.
    eco: 972 cells added or moved, 12 swapped in place, 978 nets cleared for routing
 
-The round found 647 endpoints under hold and inserted 953 hold buffers, against 639 in the same round on the old views. Its detailed route was running when this record was written.
+The round found 647 endpoints under hold and inserted 953 hold buffers, against 639 in the same round on the old views. Its detailed route left 2,053 and then 652 violations after passes 0 and 1 (2,052 and 653 on the old views) and stopped in pass 2 on a pin without an access point:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_host_port1.entries\[50\]_reg/D does not have access point
+   eco: route stopped with DRT-1231, 5 nets on 1 pins' cells cleared
+
+The stage's second attempt cleared the wires of the five nets on that cell as well and started the route again from the repaired database. It was still routing when this record was written, and it ends with the stop of the machine; ``make top-final`` then starts the round again from the routed database.
 
 Open
 ----
 
-The second ECO round, the Vt stage, the final database, sign-off of the top and ``make flat-timing`` are still to run on this build; ``make top-final`` resumes from the last finished stage. The figures of the README and of the sign-off records remain those of the signed-off top built on the old views (flow of commit 67074ce).
+The first ECO round (from its start), the second round, the Vt stage, the final database, sign-off of the top and ``make flat-timing`` are still to run on this build; ``make top-final`` resumes from the last finished stage, the detailed route. The figures of the README and of the sign-off records remain those of the signed-off top built on the old views (flow of commit 67074ce).
