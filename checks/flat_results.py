@@ -12,6 +12,9 @@ FIGURE_LINES = [
     ("annotation_count", r"annotation_count (unannotated|partially_unannotated) (\d+)"),
     ("annotation_unloaded", r"annotation_unloaded (\S+)"),
     ("annotation_missing", r"annotation_missing (\S+) (\S+)"),
+    ("deselected_checks", r"deselected_checks (D|SI) (\d+)"),
+    ("scan_flops", r"scan_flops (\d+) se_free (\d+)"),
+    ("se_free_pin", r"se_free_pin (\S+)"),
     ("clock", rf"clock (\S+) ({NUMBER}) propagated ([01])"),
     ("unclocked_sinks", r"unclocked_sinks (\d+)"),
     ("unclocked_sink", r"unclocked_sink (\S+)"),
@@ -74,6 +77,13 @@ class Session:
             pins = [pin for kind, pin in self.records["annotation_missing"] if kind == section]
             if pins:
                 faults.append(f"parasitics {self.name}: {section.replace('_', ' ')} drivers {summary(pins)}")
+        if sorted(input for input, _ in self.records["deselected_checks"]) != ["D", "SI"] \
+                or len(self.records["scan_flops"]) != 1:
+            faults.append(f"constraints {self.name}: count of scan flops and their deselected checks missing")
+        elif int(self.records["scan_flops"][0][1]):
+            names = [name for (name,) in self.records["se_free_pin"]]
+            faults.append(f"constraints {self.name}: {self.records['scan_flops'][0][1]} scan flops have an SE "
+                          f"that the mode does not hold, first {', '.join(names[:3])}")
         clocks = self.records["clock"]
         if not clocks:
             faults.append(f"constraints {self.name}: no clock")

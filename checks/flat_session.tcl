@@ -174,6 +174,36 @@ if {$mode eq "shift"} {
     set_logic_dc [get_pins -of_objects $gates -filter "lib_pin_name == SE"]
   }
 }
+# ASAP7's scan flops carry their D checks under 'when !SE' and their SI checks under 'when SE', each
+# beside an unconditional check that OpenSTA applies in every state of SE. Each mode holds scan_en by
+# case analysis, so the scan mux passes one input only; on each scan flop whose SE the mode holds, the
+# checks of the input that the mux does not pass are disabled, as the Liberty's conditions say. A scan
+# flop whose SE the mode does not hold keeps both checks and is counted, and the report fails on it.
+set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*" *]
+set deselected {D {} SI {}}
+set se_free {}
+foreach pin [get_pins -quiet -of_objects $scan_flops -filter "lib_pin_name == SE"] {
+  set value [sta::pin_sim_logic_value $pin]
+  set cell [get_cells -of_objects $pin]
+  if {$value eq "1"} {
+    dict lappend deselected D $cell
+  } elseif {$value eq "0"} {
+    dict lappend deselected SI $cell
+  } else {
+    lappend se_free [get_full_name $pin]
+  }
+}
+foreach input {D SI} {
+  set cells [dict get $deselected $input]
+  if {[llength $cells]} {
+    set_disable_timing -from CLK -to $input $cells
+  }
+  puts $figures "deselected_checks $input [llength $cells]"
+}
+puts $figures "scan_flops [llength $scan_flops] se_free [llength $se_free]"
+foreach name [lrange $se_free 0 9] {
+  puts $figures "se_free_pin $name"
+}
 foreach clock [all_clocks] {
   puts $figures "clock [get_name $clock] [format %.1f [get_property $clock period]] propagated [get_property $clock is_propagated]"
 }

@@ -55,6 +55,11 @@ def main():
 
             lines.append("")
             lines.append(f"{mode} mode, {corner} corner")
+            counts = dict(flat.records["deselected_checks"])
+            deselected = {name: int(count) for name, count in counts.items()}
+            if flat.records["scan_flops"] and set(counts) == {"D", "SI"}:
+                lines.append(f"  scan flops {flat.records['scan_flops'][0][0]}: D checks off on {counts['D']} "
+                             f"(SE held at 1), SI checks off on {counts['SI']} (SE held at 0)")
             for check in ("setup", "hold"):
                 wns = flat.value("wns", check)
                 tns = flat.value("tns", check)
@@ -78,6 +83,16 @@ def main():
                         key = (direction, check, via)
                         label = f"{check} {mode} {corner} {direction} slices from {via}" if direction == "into" \
                             else f"{check} {mode} {corner} out of slices to {via}"
+                        if key not in flat_cross and key in top_cross and direction == "into" \
+                                and deselected.get("D", 0) > 0 and deselected.get("SI", 0) == 0:
+                            # With scan_en held at 1, the spine's data into the slices ends only at scan flop D
+                            # pins, whose checks the mode deselects, so flat timing has no such path to judge;
+                            # the top alone still times them at the view's pins, whose checks hold in both modes.
+                            if via == "spine":
+                                result("PASS", f"crossing {label}: no path judged flat, the data ends at D pins of "
+                                       f"scan flops whose checks scan_en deselects; the top alone reads "
+                                       f"{top_cross[key]['worst']:.1f} ps through the views")
+                            continue
                         if key not in flat_cross or key not in top_cross:
                             # every slice meets spine and hub registers across its ports, so these paths must exist
                             if via == "spine":

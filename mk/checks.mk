@@ -68,7 +68,8 @@ hold-area:
 
 # Each check must reject its bad input with exit status 1, and for the faults listed. The bad design
 # is one slice copy whose timing view leaves out twelve buffers of clock delay in front of its sinks,
-# whose SRAMs have their clock pins alone connected, and a top register whose clock pin is tied off.
+# whose SRAMs have their clock pins alone connected, a top register whose clock pin is tied off, and a
+# top scan flop whose scan enable comes from a data input.
 # The bad hold-area design places two copies of a block heavy with hold buffers and of an inverter
 # named as one.
 FLAT_BAD := FLAT_DIR=$(TIMING_BUILD)/flat_bad FLAT_MODES=func FLAT_SLICES=u_slice0 \
@@ -77,7 +78,8 @@ FLAT_BAD := FLAT_DIR=$(TIMING_BUILD)/flat_bad FLAT_MODES=func FLAT_SLICES=u_slic
   FLAT_SLICE_LIB_SS=tests/cases/flat_bad_slice.lib FLAT_SLICE_LIB_FF=tests/cases/flat_bad_slice.lib \
   FLAT_SDC_func=tests/cases/flat_bad.sdc
 FLAT_BAD_FAULTS := "FAIL hold func SS flat" "FAIL hold func FF flat" "FAIL crossing hold func FF into slices" \
-  "FAIL view hold func FF into slices" "FAIL constrained flat func FF" "FAIL clocks flat func FF"
+  "FAIL view hold func FF into slices" "FAIL constrained flat func FF" "FAIL clocks flat func FF" \
+  "FAIL constraints flat func FF: 1 scan flops have an SE that the mode does not hold"
 CLOCK_BAD_FAULTS := "FAIL skew" "FAIL no clock edge reaches 1: stopped_reg/CLK"
 HOLD_BAD_FAULTS := "FAIL hold_area_bad hold buffer area" "FAIL hold_area_bad: 1 hold cells are INVx1_ASAP7_75t_R" \
   "FAIL whole design hold buffer area"

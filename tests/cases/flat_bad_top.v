@@ -15,5 +15,7 @@ module baltrum_top (clk, axi_clk, data_in, data_out, config_out);
   // a register whose clock pin is tied off, which no clock edge reaches
   TIELOx1_ASAP7_75t_R clock_tie (.L(tie_low));
   DFFHQNx1_ASAP7_75t_R stopped_reg (.CLK(tie_low), .D(data_in));
+  // a scan flop whose scan enable comes from a data input, which no mode holds
+  SDFHx1_ASAP7_75t_R free_scan_reg (.CLK(clk), .D(data_in), .SI(data_in), .SE(data_in));
   baltrum_slice u_slice0 (.clk(clk), .req_in(launch_q), .rsp_out(slice_out));
 endmodule
