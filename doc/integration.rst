@@ -11,7 +11,7 @@ Sign-off state
 
 ``baltrum_top`` is signed off on the slice's views. Built on the signed-off slice, it routes with no violation after each of its ECO rounds, and ``signoff run`` gives SIGNOFF PASS with every check passing: setup +16.0 ps and hold +3.6 ps at the slice views, no pin over a slew limit, 79.8 ps of clock skew and 39.2 ps of port skew, a mean register clock of 469.3 ps at the slow corner and 303.0 ps at the fast one, and no route, DRC or LVS violation (run record Top sign-off on the signed-off slice).
 
-Flat timing of both final netlists with their parasitics (``make flat-timing``) does not pass. It finds hold misses at the fast corner of up to 4.6 ps in the functional mode (33 endpoints) and 11.6 ps in shift (276), at the link response data, link credit and ``scan_in`` inputs of the slices, which sign-off does not see, since the slice's timing view that this top was built on carried no on-chip variation derate and ignored the slew at its input pins. The flow now writes the views with derated checks over input slew (section Hand-off views, from commit a09a6a6); the top has not yet been rebuilt and signed off on them, so these misses are open, with their figures in the project's pending list. The clock arrivals, hold-buffer area, SLVT share, scan shift and idle power of the final netlists pass.
+Flat timing of both final netlists with their parasitics (``make flat-timing``) does not pass. It finds hold misses at the fast corner of up to 4.6 ps in the functional mode (33 endpoints) and 11.6 ps in shift (276), at the link response data, link credit and ``scan_in`` inputs of the slices, which sign-off does not see, since the slice's timing view that this top was built on carried no on-chip variation derate and ignored the slew at its input pins. The flow now writes the views with derated checks over input slew (section Hand-off views, from commit a09a6a6); the top has not yet been rebuilt and signed off on them, so these misses are open, with their figures in the project's pending list. In shift, 262 of the 276 were link data at the D pins of slice scan flops, which the scan mux does not pass while ``scan_en`` is high; flat timing now turns off each scan flop's D or SI checks where the mode's case analysis deselects that input, as the cell's Liberty conditions say (from commit b91423c). The clock arrivals, hold-buffer area, SLVT share, scan shift and idle power of the final netlists pass.
 
 Pins
 ====

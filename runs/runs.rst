@@ -37,7 +37,7 @@ Each row is one run of a flow stage on the committed RTL of its time. Timing is 
 | top, make               | global route   | -67.0    | -480.3    | +4.5      | 0        | n/a |                     |
 | top-global-route        |                |          |           |           |          |     |                     |
 +-------------------------+----------------+----------+-----------+-----------+----------+-----+---------------------+
-| top, route.tcl by hand, | detailed route,|          |           |           | 0        | 2,  | 4,278.6 (29,475)    |
+| top, route.tcl alone,   | detailed route,|          |           |           | 0        | 2,  | 4,278.6 (29,475)    |
 | DROUTE_END_ITER=1       | two passes     |          |           |           |          | 997 |                     |
 +-------------------------+----------------+----------+-----------+-----------+----------+-----+---------------------+
 | slice, frozen RTL, make | synthesis      |          |           |           |          |     | 5,069.9 (39,096)    |
@@ -226,6 +226,21 @@ Each row is one run of a flow stage on the committed RTL of its time. Timing is 
 |                         | route, seven   |          |           |           |          |     |                     |
 |                         | passes (2 h 2  |          |           |           |          |     |                     |
 |                         | min), timed    |          |           |           |          |     |                     |
+|                         | extracted      |          |           |           |          |     |                     |
++-------------------------+----------------+----------+-----------+-----------+----------+-----+---------------------+
+| same run                | first ECO      | +9.5     | 0         | -5.0      |          | 0   |                     |
+|                         | round, route   |          |           |           |          |     |                     |
+|                         | clean at its   |          |           |           |          |     |                     |
+|                         | third attempt  |          |           |           |          |     |                     |
+|                         | (resumed       |          |           |           |          |     |                     |
+|                         | outside make at|          |           |           |          |     |                     |
+|                         | the second),   |          |           |           |          |     |                     |
+|                         | timed          |          |           |           |          |     |                     |
+|                         | on placement   |          |           |           |          |     |                     |
+|                         | parasitics     |          |           |           |          |     |                     |
++-------------------------+----------------+----------+-----------+-----------+----------+-----+---------------------+
+| same run                | second ECO     | +19.2    | 0         | -13.6     |          |     |                     |
+|                         | round, timed   |          |           |           |          |     |                     |
 |                         | extracted      |          |           |           |          |     |                     |
 +-------------------------+----------------+----------+-----------+-----------+----------+-----+---------------------+
 

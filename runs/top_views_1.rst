@@ -2,7 +2,7 @@
 Top rebuilt on the derated slice views
 =======================================
 
-The record Top sign-off on the signed-off slice found that the slice's timing views read better than flat timing at the slice pins, and a trial outside the flow showed views that agree with it. This run writes the views that way in the flow (commit a09a6a6) and rebuilds the top on them from placement with ``make top-final`` at eight threads, on the signed-off slice's final database, which did not change. A release run from a fresh clone shared the machine from the top's placement on (eight threads as well). The run had not ended when this record was written; it stands in the first ECO round, whose route must be run again.
+The record Top sign-off on the signed-off slice found that the slice's timing views read better than flat timing at the slice pins, and a trial outside the flow showed views that agree with it. This run writes the views that way in the flow (commit a09a6a6) and rebuilds the top on them from placement with ``make top-final`` at eight threads, on the signed-off slice's final database, which did not change. A release run from a fresh clone shared the machine from the top's placement on (eight threads as well). The run had not ended when this record was written; it stands in the second ECO round.
 
 Views
 -----
@@ -82,9 +82,69 @@ The round found 647 endpoints under hold and inserted 953 hold buffers, against 
    [ERROR DRT-1231] Pin u_host_port1.entries\[50\]_reg/D does not have access point
    eco: route stopped with DRT-1231, 5 nets on 1 pins' cells cleared
 
-The stage's second attempt cleared the wires of the five nets on that cell as well and started the route again from the repaired database. It was still routing when this record was written, and it ends with the stop of the machine; ``make top-final`` then starts the round again from the routed database.
+The stage's second attempt cleared the wires of the five nets on that cell as well and started the route again from the repaired database. The machine stopped while it routed, so the stage stood unfinished. It was resumed with the same command that ``flow/lib/eco_attempts.sh`` gives its second attempt (``ECO_RESUME=1``, from the database that the first attempt saved), run outside make in place of a new first attempt; ``make top-final`` then took the finished stage as up to date and went on with the second round. A run of ``make`` from a clean build runs the first attempt itself. The resumed attempts:
+
++---------+-----------------------------------------------+---------------------------------------------------------------+
+| attempt | passes                                        | end                                                           |
++=========+===============================================+===============================================================+
+| 2       | 1,905 and 650 violations after passes 0 and 1 | DRT-1231 in pass 2 at                                         |
+|         | (34 min for pass 1)                           | ``u_response_xbar.slice_lane[0].u_buffer.entries[53]_reg/D``; |
+|         |                                               | its cell's five nets cleared                                  |
++---------+-----------------------------------------------+---------------------------------------------------------------+
+| 3       | 1,913, 650, 625, 12, 5, 5 and 0 violations    | clean after seven passes, 2 h 4 min of routing; 557,291 um,   |
+|         | after passes 0 to 6                           | 371,183 vias; peak 17.5 GB                                    |
++---------+-----------------------------------------------+---------------------------------------------------------------+
+
+Attempts 2 and 3 took 12,986 s together, against 70 minutes for the first. Neither stopped pin is on a net that the round changed: the net of ``entries[53]_reg/D`` runs straight from slice 0's ``rsp_data[53]`` to four buffer entries, and neither flop has a cell abutting it in its row (read from the database that attempt 2 saved). The cause inside the router was not found. The round ended with:
+
+.. code-block:: text
+
+   eco: route clean, 0 markers
+   after the eco (placement parasitics): setup 9.5 ps, tns 0.0 ps, hold -5.0 ps, slew violations 0
+
+Second ECO round
+----------------
+
+Extracted again, the first round's routes read:
+
+.. code-block:: text
+
+   first round: setup 19.2 ps, tns 0.0 ps, hold -13.6 ps, slew violations 5
+   SS  flat      insertion  459.0 to  533.6 ps  skew  74.6 ps (slice view 248.2 to 301.3 ps inside)
+   FF  flat      insertion  282.8 to  357.6 ps  skew  74.8 ps (slice view 162.1 to 197.0 ps inside)
+   [INFO RSZ-0034] Found 1 slew violations.
+   [INFO RSZ-0098] No setup violations found
+   [INFO RSZ-0046] Found 52 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 53 hold buffers.
+   eco: 56 cells added or moved, 0 swapped in place, 56 nets cleared for routing
+
+The worst hold endpoint before repair was ``u_axi_config.response_events[2]_reg/D`` (-13.6 ps at the fast corner). The round's route was still running when this record was written.
+
+Flat timing of scan flops in shift
+----------------------------------
+
+ASAP7's scan flops give their D setup and hold checks under ``when : "(!SE * SI)"`` and ``"(!SE * !SI)"``, their SI checks under conditions with ``SE``, and each beside an unconditional check of the same kind. OpenSTA uses the unconditional check in every state of ``SE`` unless ``sta_cond_default_arcs_enabled`` is off. In a test netlist of one ``SDFHx1`` with ``se`` held by case analysis, the default setting timed both D and SI in either state; with the variable off, only SI was timed with ``se`` at 1 and only D with ``se`` at 0; ``set_disable_timing -from CLK -to D`` on the flop also removed the D checks. The variable would change every cell with conditional arcs (the kit's AO and OA files hold over 19,000 ``when`` lines each), so the flat session (commit b91423c) disables, on each scan flop whose ``SE`` the mode's case analysis holds, the checks of the input that the mux does not pass, counts them, and fails where a scan flop's ``SE`` is not held (a new fault in ``make flat-timing-bad``, a top scan flop whose ``SE`` comes from a data input).
+
+On the signed-off top's final database with the new slice views (the top's constraints resolved on the new views), shift at the fast corner:
+
++-------------------------------------+---------------------------------+--------------------------------------+
+|                                     | before (record Top sign-off on  | flat session of commit b91423c       |
+|                                     | the signed-off slice)           |                                      |
++=====================================+=================================+======================================+
+| D checks off (``SE`` held at 1)     | none                            | 65,987 scan flops, ``SE`` free on 0  |
++-------------------------------------+---------------------------------+--------------------------------------+
+| flat hold, fast corner              | -11.6 ps, 276 endpoints         | -11.6 ps, 6 endpoints                |
++-------------------------------------+---------------------------------+--------------------------------------+
+| worst endpoints                     | 262 of 276 link data at D pins  | ``scan_in[4]``, ``[6]``, ``[7]`` into|
+|                                     |                                 | slice 0 and ``scan_in[8]``, ``[10]``,|
+|                                     |                                 | ``[11]`` into slice 1, at SI pins    |
++-------------------------------------+---------------------------------+--------------------------------------+
+
+The spine's data into the slices then has no path left in flat timing in shift, since all of it ends at D pins; the check reports that crossing with the top-alone figure (23.5 ps of hold through the views) and passes it only where the mode deselects D checks and no SI checks. The remaining ``scan_in`` misses read -11.8 ps through the new views as well, so the rebuilt top's repair sees them.
+
+A sign-off run of the timing group alone (``signoff run --only timing``, its own output folder) on the same old database with the new views and constraints passed the sdc, exceptions, clocks, constrained, corners and parasitics checks, so the derate on the slice instances is accepted, and failed slack (hold -5.3 ps at the fast corner, ``scan_in[4]`` into ``u_slice0/scan_in[0]``, 41 endpoints) and electrical (22 pins over 320 ps at the slow corner, worst 609.6 ps at ``u_slice6/scan_in[1]``), both at the slice inputs that the new views now limit and the rebuilt top repairs.
 
 Open
 ----
 
-The first ECO round (from its start), the second round, the Vt stage, the final database, sign-off of the top and ``make flat-timing`` are still to run on this build; ``make top-final`` resumes from the last finished stage, the detailed route. The figures of the README and of the sign-off records remain those of the signed-off top built on the old views (flow of commit 67074ce).
+The second ECO round, the Vt stage, the final database, sign-off of the top and ``make flat-timing`` are still to run on this build; ``make top-final`` resumes from the last finished stage, the first ECO round. The figures of the README and of the sign-off records remain those of the signed-off top built on the old views (flow of commit 67074ce).

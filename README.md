@@ -95,7 +95,7 @@ The flow needs OpenROAD, OpenSTA, Yosys (with read_slang), Verilator, Icarus Ver
 | `make slice-unit-cells` | the slice's cells by unit, for the specification's size table |
 | `make signoff` | every level rebuilt to GDS, `signoff run` at both levels, then the project's own checks; a miss counts as open only where `signoff/pending` lists it |
 | `make four-state`, `make scan-shift` | the four-state simulation of the top in Icarus, and the scan shift simulation through every chain of the final netlists |
-| `make flat-timing`, `make clock-arrivals`, `make hold-area`, `make slvt-share`, `make idle-power` | flat timing across both levels at both corners, the clock-arrival table with insertion and skew, hold-buffer area, SLVT share, and idle standard-cell power against the workload |
+| `make flat-timing`, `make clock-arrivals`, `make hold-area`, `make slvt-share`, `make idle-power` | flat timing across both levels at both corners (each scan flop's D or SI checks off where the mode's scan enable deselects that input, as the cell's Liberty conditions say), the clock-arrival table with insertion and skew, hold-buffer area, SLVT share, and idle standard-cell power against the workload |
 | `make model` | the Murphi protocol models (outside CI, a few minutes) |
 | `tb/top/run.sh`, `tb/slice/run.sh` | the testbench runs in Verilator, one line a run |
 | `make pictures` | the layout pictures in runs/ |
