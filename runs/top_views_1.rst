@@ -144,6 +144,35 @@ The spine's data into the slices then has no path left in flat timing in shift, 
 
 A sign-off run of the timing group alone (``signoff run --only timing``, its own output folder) on the same old database with the new views and constraints passed the sdc, exceptions, clocks, constrained, corners and parasitics checks, so the derate on the slice instances is accepted, and failed slack (hold -5.3 ps at the fast corner, ``scan_in[4]`` into ``u_slice0/scan_in[0]``, 41 endpoints) and electrical (22 pins over 320 ps at the slow corner, worst 609.6 ps at ``u_slice6/scan_in[1]``), both at the slice inputs that the new views now limit and the rebuilt top repairs.
 
+Release run beside it
+---------------------
+
+A release run, ``make signoff`` in a fresh clone of commit afbc1c7 with an empty build folder, shared the machine with this build at eight threads. It was stopped after the slice's detailed route once and resumed by ``make`` from there. Wall times of its stages so far, from its ``build/stage_times.txt``:
+
++------------------------------------------+----------------------------+-----------------------------------------------+
+| level                                    | stage and wall time (s)    | against this build                            |
++==========================================+============================+===============================================+
+| slice                                    | 1_synth 73, 2_floorplan 22,| every database identical (sha1), from the     |
+|                                          | 3_place 449, 4_cts 225,    | synthesized netlist to ``6_final.odb`` and the|
+|                                          | 5_1_global_route 995,      | final netlist; the GDS and SPEF differ in     |
+|                                          | 5_route 10,570, 5_3_extract| their dates                                   |
+|                                          | 40, 5_3_eco 7,604,         |                                               |
+|                                          | 5_4_extract 57, 5_4_eco    |                                               |
+|                                          | 5,572, 5_5_extract 54,     |                                               |
+|                                          | 5_5_vt 175, 6_final 72,    |                                               |
+|                                          | 6_gds 18                   |                                               |
++------------------------------------------+----------------------------+-----------------------------------------------+
+| slice views                              | slow 187, typical 194, fast| abstract identical; the Liberty views differ  |
+|                                          | 201, abstract 9            | in 4 check values of the slow view, 2 of the  |
+|                                          |                            | typical and 228 of the fast one (of 10,528    |
+|                                          |                            | each), by at most about 0.001 ps              |
++------------------------------------------+----------------------------+-----------------------------------------------+
+| top                                      | 1_synth 38, 2_floorplan 88,| identical (sha1) through the clock tree       |
+|                                          | 3_place 750, 4_cts 591     |                                               |
++------------------------------------------+----------------------------+-----------------------------------------------+
+
+So the views' margin measurement, at four threads in each corner's session, does not repeat to the last digit, although the databases it reads are identical; the top's placement and clock tree did not change with it. That was not examined further. The release run was at the top's global route when this record was written.
+
 Open
 ----
 

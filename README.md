@@ -49,7 +49,7 @@ Met: function, coverage and mutants at both levels, the workload rate and the fo
 Open:
 
 - Flat timing (`signoff/pending`, row flat_timing). The slice's timing view that the signed-off top was built on carried no on-chip variation derate, was written with an ideal clock port, and its single-value checks missed large input slews, so sign-off, which times the top by that view, does not see the hold misses that flat timing finds at the link and scan inputs of the slices. From commit a09a6a6 the flow writes the views with setup and hold tables over input slew measured with the slice's derates, the top's clock slew at the slice clock pin, no input driver and a 320 ps slew limit on every input, and the top's constraints derate the views' clock-to-output arcs; a trial of these views brought every comparison with flat timing within 6 ps on the same layout (run record Top sign-off on the signed-off slice). The top has not yet been rebuilt and signed off on them, so the sign-off figures above are those of the flow of commit 67074ce.
-- Release 1.0. `make signoff` from a fresh clone has not run end to end. One such run, from a clone of commit 89d42b1, rebuilt the slice through its global route with every database identical to the signed-off slice's, and its detailed route was then killed when the machine ran out of memory (run record Top sign-off on the signed-off slice). The hand-off views are built by `make handoff` from the final databases.
+- Release 1.0. `make signoff` from a fresh clone has not run end to end. One such run, from a clone of commit 89d42b1, rebuilt the slice through its global route with every database identical to the signed-off slice's, and its detailed route was then killed when the machine ran out of memory (run record Top sign-off on the signed-off slice). A second, from a fresh clone of commit afbc1c7, has rebuilt the slice to its final database and views, identical to the present build's but for about 0.001 ps in a few view check values, and the top through its clock tree, identical as well; it has not ended (run record Top rebuilt on the derated slice views). The hand-off views are built by `make handoff` from the final databases.
 
 ## Hand-off views
 
