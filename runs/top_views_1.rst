@@ -171,7 +171,7 @@ A release run, ``make signoff`` in a fresh clone of commit afbc1c7 with an empty
 |                                          | 3_place 750, 4_cts 591     |                                               |
 +------------------------------------------+----------------------------+-----------------------------------------------+
 
-So the views' margin measurement, at four threads in each corner's session, does not repeat to the last digit, although the databases it reads are identical; the top's placement and clock tree did not change with it. That was not examined further. The release run was at the top's global route when this record was written.
+So the views' margin measurement, at four threads in each corner's session, does not repeat to the last digit, although the databases it reads are identical; the top's placement and clock tree did not change with it. Two further sessions of the fast view on the present build's final database, written to a scratch folder, differed from each other in 220 lines at four threads and in none at one thread, so the measurement's threads are the cause. The flow still writes the views at four threads, since a change would rebuild the top and part the release run from its commit. The release run was at the top's global route when this record was written.
 
 Open
 ----
