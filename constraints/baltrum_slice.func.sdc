@@ -40,11 +40,13 @@ set_output_delay {*}[at_mean_arrival clk] -max 440 $link_outputs
 set_output_delay {*}[at_mean_arrival clk] -min 0 $link_outputs
 
 # spine edge
-# Every port is registered on both sides, so each crossing is flop, wire and flop in 1215 ps
-# (period less setup uncertainty). The top launches from the hub's broadcast register and runs
-# the spine and the pair's select to the slice pin, so inputs give it 800 ps and leave the slice
-# 415 ps from pin to its ingress flop. Outputs carry the response and credit back down the spine
-# to the hub, so the top gets 850 ps and the slice 365 ps from its clock to the pin.
+# The budgets split each crossing's 1215 ps (period less setup uncertainty) between the two sides:
+# inputs give the top 800 ps from the hub's broadcast register through the spine and the pair's
+# select, leaving the slice 415 ps from pin to its ingress flop; outputs give the top 850 ps and the
+# slice 365 ps from its clock to the pin. The split assumes a flop on the top's side of each port.
+# req_credit has none: the top's arbiter takes it into its grant in the same cycle, so the routed
+# top uses more than 850 ps there. The hand-off's port-budget table gives the routed top's share of
+# every group, and the integration notes list each group that this split does not cover.
 set spine_inputs [get_ports {rst_n req_valid* req_data* rsp_credit cfg_merge_enable}]
 set spine_outputs [get_ports {req_credit rsp_valid rsp_data* merge_event reset_done busy}]
 set_input_delay {*}[at_mean_arrival clk] -max 800 $spine_inputs
@@ -53,7 +55,9 @@ set_output_delay {*}[at_mean_arrival clk] -max 850 $spine_outputs
 set_output_delay {*}[at_mean_arrival clk] -min 0 $spine_outputs
 
 # scan
-# chains run from the top's scan port flops, which sit beside the spine, so they get the spine budgets
+# scan_in takes the spine inputs' budget. The top wires each chain from its scan_in pin with no flop
+# between, so the tester's delay and the top's wire share the 800 ps; the port-budget table gives
+# the routed top's figure.
 set_input_delay {*}[at_mean_arrival clk] -max 800 [get_ports scan_in*]
 set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_in*]
 # scan_en changes only while the shift clock runs at 10 ns, so where it is left free it is given
