@@ -87,7 +87,8 @@ Ports
 interface                    outside delay  note
 ============================ ============== =================================================================
 host request and response    550 ps         valid/ready on ``clk``, every output from a flop and every input
-                                            registered, with the routers beyond the spine end
+                                            registered, with the routers beyond the spine end.
+                                            ``host{p}_req_ready`` is also cleared at once by ``rst_n``
 cube links                   440 ps         on ``clk``, the link controllers abut the block
 AXI4-Lite                    1.25 ns        on ``axi_clk``, one transfer at a time, AWVALID and WVALID
                                             together for a write
@@ -101,6 +102,7 @@ Slices ``0``, ``2``, ``4`` and ``6`` connect to cube 0 on the west edge and slic
 - It answers every request exactly once, posted atomics included, with the request's cube tag. Vaults may answer out of order.
 - It never withholds a response, because the response has no ready, and it sends at most one response per cycle on a link.
 - It ignores request bits [127:117], which are zero, and treats opcodes 0 to 8 as specified.
+- It returns the old word in response bits [63:0], and for CAS32 the old half in bits [31:0] and zero in bits [63:32], because the block passes the data to the host unchanged.
 
 Slice port budgets
 ==================

@@ -4,7 +4,7 @@ Baltrum-AOS interface
 
 This document specifies what is seen at the ports and registers of ``baltrum_top`` and ``baltrum_slice``: field formats, operations, credits, ordering, and the outcome of every case in which requests meet on one address or resource. Where an outcome is not fixed, the permitted outcomes are stated and the order is free. Structure and timing are given in Baltrum-AOS specification.
 
-All request and response ports are valid/ready or credited interfaces on ``clk``, sampled at the rising edge. A transfer takes place at an edge where valid and ready are both high.
+All request and response ports are valid/ready or credited interfaces on ``clk``, sampled at the rising edge. A transfer takes place at an edge where valid and ready are both high, and at no other edge, so a host may lower ``host{p}_req_valid`` or change its request before the transfer.
 
 Top ports
 =========
@@ -18,7 +18,7 @@ port                               dir   width   clock        content
                                                               rising edges of ``clk``
 ``axi_rst_n``                      in    1                    AXI4-Lite reset, active low, asserted asynchronously
 ``host{p}_req_valid``              in    1       ``clk``      p = 0 to 3
-``host{p}_req_ready``              out   1       ``clk``      driven from a flop
+``host{p}_req_ready``              out   1       ``clk``      driven from a flop, cleared at once by ``rst_n``
 ``host{p}_req_data``               in    128     ``clk``      host request
 ``host{p}_rsp_valid``              out   1       ``clk``      driven from a flop
 ``host{p}_rsp_ready``              in    1       ``clk``      reaches only the host response register, its skid
@@ -120,7 +120,8 @@ A slice sends at most one cube request per cycle. The link has no ready. The sli
 ============ ==========================================================================
 bits         cube request field
 ============ ==========================================================================
-[63:0]       operand, for merged posted atomics the combined operand
+[63:0]       operand, for merged posted atomics the combined operand, free for READ
+             and reserved opcodes and ignored by the cube
 [103:64]     byte address, bits [1:0] zero, bit 2 from the host for CAS32 and zero
              otherwise
 [107:104]    opcode 0 to 8, reserved opcodes are sent as READ
@@ -132,7 +133,8 @@ bits         cube request field
 ============ ==========================================================================
 bits         cube response field
 ============ ==========================================================================
-[63:0]       data, the old word (or old half for CAS32)
+[63:0]       data, the old word, for CAS32 the old half in [31:0] and zero in [63:32],
+             passed to the host unchanged
 [70:64]      cube tag of the request
 [71]         error
 [79:72]      zero
@@ -151,7 +153,8 @@ port                        dir   width      content
 ``clk``                     in    1          gated core clock from the top
 ``rst_n``                   in    1          synchronous reset, active low, synchronized in the top and
                                              pipelined in the slice
-``req_valid``               in    2          lane valid, lane 0 is older than lane 1 in the same cycle
+``req_valid``               in    2          lane valid, either lane may be valid alone, lane 0 is older
+                                             than lane 1 in the same cycle
 ``req_data``                in    2 x 123    lane ``l`` at ``[123*l +: 123]``, spine lane format
 ``req_credit``              out   1          a one-cycle pulse returns one ingress FIFO entry
 ``rsp_valid``               out   1          response to the top
@@ -183,7 +186,7 @@ bits         spine lane field
 [122:121]    vault
 ============ ==========================================================================
 
-``busy`` rises no later than the cycle in which the slice returns the ingress credit of the request that made it busy, so the top never stops the clock of a slice that holds work. A response credit returned on ``rsp_credit`` can be spent in the cycle after its pulse. The slice ignores ``link_rsp_valid`` and ``link_req_credit`` until ``reset_done`` is high.
+``busy`` rises no later than the cycle in which the slice returns the ingress credit of the request that made it busy, so the top never stops the clock of a slice that holds work. ``busy`` is registered once from the conditions in its row, so it falls in the cycle after the last of them ends. A cube tag ends at its in-order release, at most one a cycle. A response credit returned on ``rsp_credit`` can be spent in the cycle after its pulse. The slice takes ``link_rsp_valid`` and ``link_req_credit`` sampled at the edge that raises ``reset_done`` and later, and ignores those sampled before it.
 
 Credits
 =======
@@ -214,16 +217,17 @@ offset   name               access reset        content
 0x004    CONTROL            RW     0x00000001   bit 0 ``merge_enable``, other bits read 0
 0x008    STATUS             RO                  bit 0 core ready (every slice has returned reset done), bit 1
                                                 the root gate enable at the moment of the read, bits [15:8]
-                                                the spine busy register of each slice, other bits read 0
+                                                the spine busy register of each slice, one cycle behind the
+                                                slice's ``busy``, other bits read 0
 0x00C    SCRATCH            RW     0x00000000   32 bits, WSTRB honoured
 0x010    REQUEST_COUNT      RO     0            requests accepted on all host ports, wraps
 0x014    RESPONSE_COUNT     RO     0            host responses delivered, wraps
 0x018    MERGE_COUNT        RO     0            merges in all slices, wraps
 ======== ================== ====== ============ ================================================================
 
-The slave takes one transfer at a time. A write is accepted only with AWVALID and WVALID both high, and AWREADY and WREADY rise together for one cycle. When a write and a read are offered in the same idle cycle the write wins. The offset is decoded from all 12 address bits. A read or write of any other offset, an offset that is not a multiple of 4 included, and a write to an RO register, is answered with SLVERR and has no effect. A read answered with SLVERR returns zero data. Every other access is answered with OKAY. SCRATCH honours every WSTRB bit byte by byte, and CONTROL bit 0 is written when WSTRB bit 0 is set. Reset values are restored by ``rst_n`` and never by ``axi_rst_n`` alone.
+The slave takes one transfer at a time. A write is accepted only with AWVALID and WVALID both high. An idle slave raises AWREADY and WREADY together, or ARREADY, for one cycle at the first ``axi_clk`` edge at which the core is ready and it sees the transfer offered, and the transfer takes place at the next edge. When a write and a read are offered in the same idle cycle the write wins. The offset is decoded from all 12 address bits. A read or write of any other offset, an offset that is not a multiple of 4 included, and a write to an RO register, is answered with SLVERR and has no effect. A read answered with SLVERR returns zero data. Every other access is answered with OKAY. SCRATCH honours every WSTRB bit byte by byte, and CONTROL bit 0 is written when WSTRB bit 0 is set. Reset values are restored by ``rst_n`` and never by ``axi_rst_n`` alone.
 
-REQUEST_COUNT counts on the always-on clock, and RESPONSE_COUNT and MERGE_COUNT count on the gated clock. Each counter adds its events through one register stage, so a read can miss the events of the last two or three cycles before the core samples the counter.
+REQUEST_COUNT counts on the always-on clock, and RESPONSE_COUNT and MERGE_COUNT count on the gated clock. Each counter adds its events through one register stage, and the core samples it at the first ``clk`` edge after the read address handshake, so a read can miss the events of the last two or three cycles before that edge.
 
 MERGE_COUNT counts one for every posted atomic folded into an entry or a successor that already held an operand, so the posted atomics accepted less MERGE_COUNT is the number of cube requests made for them.
 
@@ -232,7 +236,7 @@ Ordering and results
 
 The bench checks these rules at the ports.
 
-1. Requests to one word address from one host port are performed at the cube in acceptance order. Consecutive posted atomics of one opcode may be merged into one cube request, and the final word is as if each had been applied. A READ, SWAP, CAS32 or reserved opcode observes every earlier request from its port to that word and no later one.
+1. Requests to one word address from one host port are performed at the cube in acceptance order, with one exception. Posted atomics of one opcode with no other request of their port to that word between them may be merged into one cube request, or regrouped over consecutive cube requests of that word. The final word and every other request of the port see them as if applied in acceptance order. A READ, SWAP, CAS32 or reserved opcode observes every earlier request from its port to that word and no later one.
 2. Between host ports the order is free, with one exception: two requests to one slice granted in the same cycle enter the slice in host-port order, with the lower port in lane 0 and older. With an idle hub, requests accepted at the host ports at one edge are granted together in the next cycle, up to two per slice.
 3. Responses of one slice leave in dispatch order. Responses of different slices keep no order.
 4. Posted atomics get no host response. READ, SWAP, CAS32 and reserved opcodes get exactly one.
@@ -263,8 +267,8 @@ merge against dispatch         A merge accepted up to the cycle in which the ent
                                request is free, and the final word is fixed.
 other request, entry present   Waits in the replay queue until the entry completes. Waiters are served oldest first,
                                and a posted atomic that arrives while a request waits on the entry does not merge and
-                               waits behind it. Every request is performed in acceptance order relative to the other
-                               requests of its port to that word.
+                               waits behind it. The order within a port is that of rule 1 in section Ordering and
+                               results.
 replay against new requests    Replay goes first at issue. A new request to a word with waiters waits behind them. A
                                new request to another word may pass requests in the replay queue, and the order
                                between different words is free.
@@ -309,14 +313,16 @@ reset               effect
 ``rst_n`` alone     Resets the hub, spine, slices and configuration registers and restores the register reset values.
                     Requests and responses in flight are discarded and get no response. ``host{p}_req_ready``,
                     ``AWREADY``, ``WREADY`` and ``ARREADY`` fall as soon as ``rst_n`` is asserted, and stay low until
-                    every slice has returned ``reset_done`` after the release. ``host{p}_rsp_valid`` is low from
-                    edge 2. ``link{s}_req_valid`` can be high when sampled at edge 3 and is low from edge 4, and the
-                    link controllers, which are in reset then, drop it. An AXI4-Lite transfer accepted before or during the core reset is answered with
-                    SLVERR and has no effect. Link inputs are ignored until the slice's reset is done. The cube link
-                    controllers must be reset by the same ``rst_n``. If the gated clock was stopped as ``rst_n``
-                    fell, which happens only with every slice idle, the clock gate is on from edge 2 and each slice
-                    stage enters reset one edge later (Baltrum-AOS specification, Minimum reset lengths); nothing is
-                    in flight then, and the release edges are unchanged.
+                    every slice has returned ``reset_done`` after the release. ``host{p}_rsp_valid`` is sampled low at
+                    edge 2 and later. ``link{s}_req_valid`` can be sampled high at edge 3 and is sampled low at edge 4
+                    and later, and the link controllers, which are in reset then, drop it. An AXI4-Lite transfer whose
+                    response has not been presented when ``rst_n`` is asserted, or that is accepted during the core
+                    reset, is answered with SLVERR and has no effect. A response already presented is held until it is
+                    taken. Link inputs are ignored until the slice's reset is done. The cube link controllers must be
+                    reset by the same ``rst_n``. If the gated clock was stopped as ``rst_n`` fell, which happens only
+                    with every slice idle, the clock gate is on from edge 2 and each slice stage enters reset one edge
+                    later (Baltrum-AOS specification, Minimum reset lengths); nothing is in flight then, and the
+                    release edges are unchanged.
 ``axi_rst_n`` alone Resets the AXI4-Lite handshake state only. ``AWREADY``, ``WREADY``, ``ARREADY``, ``BVALID`` and
                     ``RVALID`` are low at every edge at which ``axi_rst_n`` is low and until the synchronizer
                     releases, and no transfer is accepted. A transfer accepted before the reset gets no response, and
@@ -329,4 +335,4 @@ both                The union of both. AXI4-Lite ready stays low until the core'
 
 ``rst_n`` must stay low for at least 5 ``clk`` cycles and ``axi_rst_n`` for at least 2 ``axi_clk`` cycles, with the clocks running. The derivation is in Baltrum-AOS specification, Resets.
 
-After ``rst_n`` rises, the synchronizer releases at the second ``clk`` edge and the slices return ``reset_done`` at the fifth. ``host{p}_req_ready`` rises at the eighth ``clk`` edge after ``rst_n`` rises, and a request offered in that first cycle is taken at the ninth. STATUS bit 0 is 1 from the seventh edge. ``AWREADY`` or ``ARREADY`` rises at the first ``axi_clk`` edge at which the core is ready and the slave sees a transfer offered, and the transfer takes place at the following edge. After ``axi_rst_n`` alone, the same holds from the second ``axi_clk`` edge after its release.
+After ``rst_n`` rises, the synchronizer releases at the second ``clk`` edge and the slices return ``reset_done`` at the fifth. ``host{p}_req_ready`` rises at the eighth ``clk`` edge after ``rst_n`` rises, and a request offered in that first cycle is taken at the ninth. STATUS bit 0 (core ready) is 1 from the seventh edge, and the AXI4-Lite ready follows from it as given in section Configuration registers. After ``axi_rst_n`` alone, ``AWREADY`` or ``ARREADY`` rises at the third ``axi_clk`` edge after the release at the earliest, and the transfer takes place at the fourth.

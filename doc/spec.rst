@@ -255,7 +255,7 @@ A compare in the cycle of application sees the completion through the bypass. Th
 Ordering between host ports
 ---------------------------
 
-Requests from one host port to one word address are performed at the cube in acceptance order. Between host ports the order is free, except that two requests to one slice granted in the same cycle enter the slice in host-port order, with the lower port in lane 0 and older. Responses of one slice leave in dispatch order, and responses of different slices keep no order.
+Requests from one host port to one word address are performed at the cube in acceptance order, except that a posted atomic bounced by a dispatch read can join the word's next cube request after younger posted atomics of its port and opcode have merged into the current one, as Baltrum-AOS interface, Ordering and results, rule 1 permits. Between host ports the order is free, except that two requests to one slice granted in the same cycle enter the slice in host-port order, with the lower port in lane 0 and older. Responses of one slice leave in dispatch order, and responses of different slices keep no order.
 
 Design review findings
 ----------------------
@@ -364,7 +364,7 @@ host ready register                    always-on 1                   8
 
 Host ready therefore rises at edge 8 after the release, and a request offered in that cycle is taken at edge 9. AWREADY or ARREADY can rise at the first ``axi_clk`` edge after edge 7. The root gate is on from edge 2 of the reset at the latest, because the collection is cleared at edge 1, so the gated stages run even when the clock was stopped. Each stage passes the reset on at full length, so the pulse reaches every stage of every pair however short it is, and the end of the reset is set by the reset done return, not by ``rst_n``.
 
-The minimum length is set by the cube link controllers, which share ``rst_n``. A slice stops driving link requests only once its logic is in reset, at edge 3, so ``link{s}_req_valid`` can still be high when sampled at edge 3 and is low from edge 4. A controller that left reset before that edge would take the request and answer it after the slice had cleared its credits and cube tags (DR-8, DR-21). The RTL therefore needs ``rst_n`` low for 3 cycles, and the specification's minimum is 5 ``clk`` cycles, which keeps every controller in reset for two further edges. The host side needs no more, because the host ports, crossbars and response buffers are held in reset by core ready from the assertion until edge 8 after the release.
+The minimum length is set by the cube link controllers, which share ``rst_n``. A slice stops driving link requests only once its logic is in reset, at edge 3, so ``link{s}_req_valid`` can still be sampled high at edge 3 and is sampled low at edge 4 and later. A controller that left reset before that edge would take the request and answer it after the slice had cleared its credits and cube tags (DR-8, DR-21). The RTL therefore needs ``rst_n`` low for 3 cycles, and the specification's minimum is 5 ``clk`` cycles, which keeps every controller in reset for two further edges. The host side needs no more, because the host ports, crossbars and response buffers are held in reset by core ready from the assertion until edge 8 after the release.
 
 ``axi_rst_n`` clears the AXI4-Lite handshake registers at the first ``axi_clk`` edge at which it is low, and BVALID, RVALID and the ready outputs are ANDed with the synchronizer output, so they fall at once. One cycle is enough for the RTL. The specification's minimum is 2 ``axi_clk`` cycles, so that the AXI4-Lite master, reset by the same ``axi_rst_n``, is also in reset at two edges. The core side drops a completion owed to a cleared transfer at the first ``clk`` edge after the transfer's pending flag is cleared, and the slave takes no new transfer before that.
 
@@ -380,7 +380,7 @@ The root clock gate stops the gated branch when no work is pending, to meet the 
 
 The enable stays on for four cycles after the last term falls, and ``scan_en`` drives the gate's test enable. The terms from the gated branch are registered once, because they can only rise while the clock runs, and the hold covers the extra cycle. A request taken at edge 0 opens the gate in cycle 1, so the gated broadcast register loads it at the end of cycle 1 and no cycle is lost.
 
-A slice raises ``busy`` from one register that covers the ingress lanes and FIFO, the compare, decision and operand-write stages, the replay slots, the valid table entries, a completion in progress, a vault room count above zero, the dispatch stages and link request register, link credits below 8, outstanding cube tags, the link response register, the release and response registers, and response credits below 4. It rises at the earliest in the same cycle as the ingress credit pulse of the request that made it busy. No request, response or link input is held behind a stopped clock (DR-6).
+A slice raises ``busy`` from one register that covers the ingress lanes and FIFO, the compare, decision and operand-write stages, the replay slots, the valid table entries, a completion in progress, a vault room count above zero, the dispatch stages and link request register, link credits below 8, outstanding cube tags, the link response register, the release and response registers, and response credits below 4. It rises at the earliest in the same cycle as the ingress credit pulse of the request that made it busy, and falls in the cycle after the last of these terms ends, where a cube tag ends at its in-order release, at most one a cycle. The spine busy register, which STATUS bits [15:8] show, follows one cycle later. No request, response or link input is held behind a stopped clock (DR-6).
 
 Floorplan
 =========
@@ -461,14 +461,16 @@ link buffers per vault   8     grant to port (4), link controller, credit input 
                                                                                                   controller
 cube tags                128   grant to port (4), cube latency, response intake    7 + cube       one per cycle up to
                                and release (3)                                                    121 cycles of cube
-                                                                                                  latency
+                                                                                                  latency, less one
+                                                                                                  cycle per response
+                                                                                                  credit wait
 ======================== ===== =================================================== ============== ===================
 
 A slice ingress credit is spent at the grant in cycle ``g``. The request is in the slice lane register in cycle ``g+2``, where issue can take it directly, and the slice's ``req_credit`` register returns the credit in cycle ``g+3``, where the arbiter adds it into that cycle's grant combinationally. Three of the eight credits therefore cover one issue per cycle, and the other five absorb bursts of two requests per cycle and pauses while replayed requests are issued.
 
-A response credit is spent when release fires in cycle ``r``. The response register loads at the end of ``r+1``, the top's lane buffer at the end of ``r+2``, and the pop loads the host response register (or its skid entry while the host holds ready low) and the top's credit register at the end of ``r+3``. The slice's boundary register holds the pulse in ``r+4``, and the credit can be spent again in ``r+5``, the cycle after the registered pulse arrives at the slice. Four credits over five cycles allow one slice 0.8 returning responses per cycle. Four requests a cycle spread over eight slices bring each slice at most 0.5 returning requests per cycle, so the limit binds only under a sustained overload of one slice.
+A response credit is spent when release fires in cycle ``r``. The response register loads at the end of ``r+1``, the top's lane buffer at the end of ``r+2``, and the pop loads the host response register (or its skid entry while the host holds ready low) and the top's credit register at the end of ``r+3``. The slice's boundary register holds the pulse in ``r+4``, and the credit can be spent again in ``r+5``, the cycle after the registered pulse arrives at the slice. Four credits over five cycles allow one slice 0.8 returning responses per cycle on average. Release is in order, so it loses a cycle whenever five consecutive cube tags are returning requests, at any average rate, and at one request a cycle into the slice the lost cycle is never made up.
 
-A vault held at one request per cycle needs its link controller to return each credit within two cycles of the request. With the slice's one request per cycle shared by four vaults, each vault's loop may be four times as long. Cube tags are released in order, so one slow response holds every tag behind it, and 128 tags keep one request per cycle flowing with up to 121 cycles of cube latency.
+A vault held at one request per cycle needs its link controller to return each credit within two cycles of the request. With the slice's one request per cycle shared by four vaults, each vault's loop may be four times as long. Cube tags are released in order, so one slow response holds every tag behind it. The 128 tags keep one request per cycle flowing with up to 121 cycles of cube latency, less one cycle for each release that waited for a response credit.
 
 Timing budgets
 ==============
@@ -518,7 +520,7 @@ Scan flops (SDFH) replace every flop except those of the reset synchronizers. Th
 Sizing
 ======
 
-``REPLAY_DEPTH`` is the main area lever of the slice. The architecture allows 4 to 12, and the depth was fixed at 8 at RTL freeze from trial syntheses. A replay slot holds a request (64-bit operand, 31-bit tag, set index, address bit 2, opcode, host tag, host port and vault, 121 bits in all), the table entry it waits on, its wait kind and state bits, and one row of the age matrix. Every request holds a slot from issue to its decision, so two slots are in use under full traffic and depth 4 leaves two for waiting and parked requests.
+``REPLAY_DEPTH`` is the main area lever of the slice. The architecture allows 4 to 12, and the depth was fixed at 8 at RTL freeze from trial syntheses. A replay slot holds a request (64-bit operand, 31-bit tag, set index, address bit 2, opcode, host tag, host port and vault, 121 bits in all), the table entry it waits on, its wait kind and state bits, and one row of the age matrix. A slot is reserved at issue in cycle 3 and freed with the decision register at the end of cycle 5, so three requests issued in a row hold three slots and depth 4 leaves one for waiting and parked requests. With ``REPLAY_DEPTH`` less two requests waiting or parked in the replay queue a slice takes two requests in three cycles, and with ``REPLAY_DEPTH`` less three it takes one a cycle.
 
 The trial ran ``make slice-synth`` with only the parameter changed, and the top testbench's ``random`` run on the RTL at each depth with the same seed:
 
@@ -531,7 +533,7 @@ depth cells        area (um2)   ``random`` (req/cycle)
 12    42,081       5,499.4      not run
 ===== ============ ============ =====================
 
-A slot costs about 390 cells below depth 8 and about 750 above it, where the slot index widens and the age matrix grows with the square of the depth. The throughput changes with the depth, against the plan's expectation: depth 4 lowers the uniformly hashed rate to 3.28 requests per cycle, and in the slice testbench it also keeps the held merge stream from folding every request. Depth 6 gives 3.85. ``REPLAY_DEPTH`` therefore stays 8, the smallest depth run here without a loss of throughput.
+A slot costs about 390 cells below depth 8 and about 750 above it, where the slot index widens and the age matrix grows with the square of the depth. The throughput changes with the depth, against the plan's expectation. Depth 4 lowers the uniformly hashed rate to 3.28 requests per cycle. In a held merge stream every request after the first still merges at depth 4, but the stream is taken at less than one request a cycle once two or more requests wait in the replay queue, and not at all while every slot is taken. Depth 6 gives 3.85. ``REPLAY_DEPTH`` therefore stays 8, the smallest depth run here without a loss of throughput.
 
 Verification
 ============
