@@ -70,6 +70,7 @@
       "+test=reset_core",
       "+test=reset_axi",
       "+test=reset_both",
+      "+test=reset_handshake",
       "+test=idle"
     ]
   },

@@ -63,11 +63,12 @@ First review
 |        |          | overruns a vault buffer and takes a stale    | its reset is done. See also DR-21.       |                                |
 |        |          | response for a reused cube tag.              |                                          |                                |
 +--------+----------+----------------------------------------------+------------------------------------------+--------------------------------+
-| DR-9   | medium   | An AXI4-Lite write handed to the core is     | AWREADY and ARREADY low while the core   | top runs reset_axi (reset in   |
-|        |          | cleared by rst_n and BVALID never comes. Or  | is in reset. An accepted transfer is     | every cycle of a transfer),    |
-|        |          | axi_rst_n alone clears the AXI side while    | answered with SLVERR if the core enters  | reset_core and reset_both      |
-|        |          | the core later delivers the old completion   | reset. After axi_rst_n alone the stale   |                                |
-|        |          | to the first new write.                      | completion is dropped.                   |                                |
+| DR-9   | medium   | An AXI4-Lite write handed to the core is     | The slave sees core ready through two    | top runs reset_axi (reset in   |
+|        |          | cleared by rst_n and BVALID never comes. Or  | axi_clk flops and raises no ready while  | every cycle of a transfer),    |
+|        |          | axi_rst_n alone clears the AXI side while    | it sees it low. An accepted transfer is  | reset_core, reset_both and     |
+|        |          | the core later delivers the old completion   | answered with SLVERR if the core enters  | reset_handshake (master that   |
+|        |          | to the first new write.                      | reset. After axi_rst_n alone the stale   | sees ready 640 to 1,000 ps     |
+|        |          |                                              | completion is dropped.                   | late)                          |
 +--------+----------+----------------------------------------------+------------------------------------------+--------------------------------+
 | DR-10  | high     | With a short always-on branch and a small    | The always-on branch, the gated branch   | slice: sign-off clocks check   |
 |        |          | axi_clk tree, host input and configuration   | and the axi_clk tree are balanced to one | (record Slice sign-off on      |

@@ -78,7 +78,7 @@ Both resets are active low, may be asserted asynchronously and are released thro
 
 The cube link controllers must be reset by the same ``rst_n`` as the block, and must be in reset at every ``clk`` edge at which ``rst_n`` is low. The slice clears its link credits and cube tags in reset, so a controller that kept its buffers or owed responses across a reset of the block would be overrun, or would return responses to reused cube tags. A slice can still present a request at the third ``clk`` edge of the reset, and the minimum of five cycles keeps the controllers in reset for two edges beyond that. After the reset both ends start with 8 free buffers per vault and nothing outstanding, and a slice ignores its link inputs until its own reset is done.
 
-Host ready falls as soon as ``rst_n`` is asserted and rises at the eighth ``clk`` edge after its release, once every slice has finished its reset, so the first request is taken at the ninth edge. AWREADY and ARREADY are low while the core is in reset. The host network-on-chip needs no reset sequence of its own beyond honouring ready.
+Host ready falls as soon as ``rst_n`` is asserted and rises at the eighth ``clk`` edge after its release, once every slice has finished its reset, so the first request is taken at the ninth edge. AWREADY and ARREADY change only at ``axi_clk`` edges. One of them can still rise at the first or second ``axi_clk`` edge after ``rst_n`` is asserted, and the transfer it takes is answered with SLVERR. None rises from the third edge until the slave sees core ready again, from the third ``axi_clk`` edge at which STATUS bit 0 is high. The host network-on-chip needs no reset sequence of its own beyond honouring ready.
 
 Ports
 =====
@@ -107,17 +107,29 @@ Slices ``0``, ``2``, ``4`` and ``6`` connect to cube 0 on the west edge and slic
 Slice port budgets
 ==================
 
-Every slice port is registered at the boundary, so each path across it is a flop, a wire and a flop, and it has the period less the setup uncertainty (1,215 ps in the functional mode). The slice's constraints give most of it to the top, which has the spine to cross: 800 ps to spine-edge inputs and 850 ps to spine-edge outputs, leaving 415 ps and 365 ps inside the slice. The cube link ports carry the specification's 440 ps. Minimum delays are 0 ps, so hold at the ports rests on the clock arrivals of both levels.
+Every slice port is registered inside the slice, and each path across it has the period less the setup uncertainty (1,215 ps in the functional mode). The slice's constraints give most of it to the top, which has the spine to cross: 800 ps to spine-edge inputs and 850 ps to spine-edge outputs, leaving 415 ps and 365 ps inside the slice. The cube link ports carry the specification's 440 ps. Minimum delays are 0 ps, so hold at the ports rests on the clock arrivals of both levels. The split assumes a flop on the top's side of each port. ``req_credit`` has none, because the top's arbiter takes the returned credit into its grant of the same cycle, and the link ports have none either, since the top's edge strip lies between the block's pins and the slice's.
 
 The tables are written by ``make port-budgets``. The first two come from the slice's hand-off SDC, which is the committed constraints as OpenSTA reads them, and they hold for the released slice, whose constraints have not changed since. The third sets the figure that the routed top gives beside each budget, from the top's final database and parasitics and the slice's Liberty view of the same corner, one OpenROAD session per mode and corner. Each figure counts from the slice's mean register clock arrival, taken as the arrival at the slice's clock pin in the top (midway between early and late) plus the slice's own mean insertion from its pin, measured on its final database at the same corner. For an input the maximum figure is the latest data arrival at the slice pin and the minimum figure the earliest. For an output the maximum figure is the period less the setup uncertainty and less the time by which the top needs the data for setup, and the minimum figure is the hold uncertainty less the time after which the top can take new data. A maximum figure above its budget is marked (over), a minimum figure below its budget (short). Every group is the worst bit of all eight slices, and bits with no path in a mode (reserved and unread bits, and ``scan_en``, which is held constant in both modes) are counted in the note. The shift mode uses the functional mean insertion of the slice, since the tree is the same.
 
 .. include:: generated/port_budgets.rst
 
-A figure outside its budget means that the slice's own sign-off, which assumed the budget, does not cover that crossing. Flat timing across both levels (``make flat-timing``) is what judges those paths. On the final databases, named in the table's first line, three kinds of crossing fall outside:
+A figure outside its budget means that the slice's own sign-off, which assumed the budget, does not cover that crossing, and the slice's constraints have not been changed to match the routed top. Flat timing across both levels (``make flat-timing``) is what judges those paths. On the final databases named in the table's first line, these groups fall outside their budgets, and ``signoff/pending`` holds them as a miss (row slice_port_budgets):
 
-- The cube link ports exceed 440 ps in both directions at both corners, and the link inputs are short of 0 ps at the fast corner. The specification gives 440 ps at the block's pins and at the slice's pins alike, so nothing is left for the top's edge strip and the difference between the top's and the slice's mean clock arrivals.
-- ``req_credit`` takes 966.6 ps of the top at the slow corner against 850 ps, because the returned credit enters the arbiter's grant of the same cycle.
-- Several spine-edge groups are up to 29.1 ps short of the 0 ps minimum (``merge_event`` at the slow corner), and in shift ``scan_in`` and ``scan_out`` are over 2 ns, because the top gives its own scan pins the whole 2 ns of the shift budget and the wire to the slice comes on top.
+==========================================================  =====  ======================================  ========
+port groups                                                 mode   routed top, worst                       budget
+==========================================================  =====  ======================================  ========
+``req_credit``                                              func   966.6 ps at SS (``u_slice6``)           850 ps
+``link_req_credit``, ``link_rsp_data``, ``link_rsp_valid``  func   575.8, 569.9 and 567.9 ps at SS         440 ps
+``link_req_credit``, ``link_rsp_data``, ``link_rsp_valid``  func   -12.3, -12.2 and -10.2 ps at FF         0 ps min
+``link_req_data``, ``link_req_valid``                       func   466.2 ps at FF and 474.2 ps at SS       440 ps
+``merge_event``, ``busy``, ``rsp_data``, ``reset_done``     func   -29.1, -26.2, -20.8 and -10.5 ps at SS  0 ps min
+``scan_in``                                                 func   -24.4 ps at FF                          0 ps min
+``scan_in``, ``scan_out``                                   shift  2,304.8 and 2,339.4 ps at SS            2,000 ps
+all five link groups                                        shift  2,034.5 to 2,124.4 ps at SS             2,000 ps
+link inputs, ``scan_in``                                    shift  -18.8 and -30.9 ps at FF                0 ps min
+==========================================================  =====  ======================================  ========
+
+The link budgets are the specification's 440 ps at the block's pins, applied at the slice's pins as well, so nothing is left for the edge strip and for the difference between the two levels' mean clock arrivals. In shift the top gives its own scan pins the whole 2 ns and the wire to the slice comes on top.
 
 Supply and bumps
 ================

@@ -225,7 +225,7 @@ offset   name               access reset        content
 0x018    MERGE_COUNT        RO     0            merges in all slices, wraps
 ======== ================== ====== ============ ================================================================
 
-The slave takes one transfer at a time. A write is accepted only with AWVALID and WVALID both high. An idle slave raises AWREADY and WREADY together, or ARREADY, for one cycle at the first ``axi_clk`` edge at which the core is ready and it sees the transfer offered, and the transfer takes place at the next edge. When a write and a read are offered in the same idle cycle the write wins. The offset is decoded from all 12 address bits. A read or write of any other offset, an offset that is not a multiple of 4 included, and a write to an RO register, is answered with SLVERR and has no effect. A read answered with SLVERR returns zero data. Every other access is answered with OKAY. SCRATCH honours every WSTRB bit byte by byte, and CONTROL bit 0 is written when WSTRB bit 0 is set. Reset values are restored by ``rst_n`` and never by ``axi_rst_n`` alone.
+The slave takes one transfer at a time. A write is accepted only with AWVALID and WVALID both high. An idle slave raises AWREADY and WREADY together, or ARREADY, for one cycle at the first ``axi_clk`` edge at which it sees the core ready and the transfer offered, and the transfer takes place at the next edge. The slave takes core ready (STATUS bit 0) through two ``axi_clk`` flops, so it sees the core ready from the third ``axi_clk`` edge at which core ready is high, and not ready from the third edge at which it is low. When a write and a read are offered in the same idle cycle the write wins. The offset is decoded from all 12 address bits. A read or write of any other offset, an offset that is not a multiple of 4 included, and a write to an RO register, is answered with SLVERR and has no effect. A read answered with SLVERR returns zero data. Every other access is answered with OKAY. SCRATCH honours every WSTRB bit byte by byte, and CONTROL bit 0 is written when WSTRB bit 0 is set. Reset values are restored by ``rst_n`` and never by ``axi_rst_n`` alone.
 
 REQUEST_COUNT counts on the always-on clock, and RESPONSE_COUNT and MERGE_COUNT count on the gated clock. Each counter adds its events through one register stage, and the core samples it at the first ``clk`` edge after the read address handshake, so a read can miss the events of the last two or three cycles before that edge.
 
@@ -311,26 +311,29 @@ No port accepts a transfer while the logic behind it is in reset. Edges are coun
 reset               effect
 =================== ==================================================================================================
 ``rst_n`` alone     Resets the hub, spine, slices and configuration registers and restores the register reset values.
-                    Requests and responses in flight are discarded and get no response. ``host{p}_req_ready``,
-                    ``AWREADY``, ``WREADY`` and ``ARREADY`` fall as soon as ``rst_n`` is asserted, and stay low until
-                    every slice has returned ``reset_done`` after the release. ``host{p}_rsp_valid`` is sampled low at
-                    edge 2 and later. ``link{s}_req_valid`` can be sampled high at edge 3 and is sampled low at edge 4
-                    and later, and the link controllers, which are in reset then, drop it. An AXI4-Lite transfer whose
-                    response has not been presented when ``rst_n`` is asserted, or that is accepted during the core
+                    Requests and responses in flight are discarded and get no response. ``host{p}_req_ready`` falls as
+                    soon as ``rst_n`` is asserted and stays low until every slice has returned ``reset_done`` after
+                    the release. The AXI4-Lite slave is not in reset and sees the core reset only at ``axi_clk``
+                    edges: ``AWREADY``, ``WREADY`` or ``ARREADY`` can still rise at the first or second ``axi_clk``
+                    edge after ``rst_n`` is asserted and falls at the next, and none rises from the third edge until
+                    the slave sees the core ready again. An AXI4-Lite transfer whose response has not been presented
+                    by the first ``axi_clk`` edge after ``rst_n`` is asserted, or that is taken later in the core
                     reset, is answered with SLVERR and has no effect. A response already presented is held until it is
-                    taken. Link inputs are ignored until the slice's reset is done. The cube link controllers must be
-                    reset by the same ``rst_n``. If the gated clock was stopped as ``rst_n`` fell, which happens only
-                    with every slice idle, the clock gate is on from edge 2 and each slice stage enters reset one edge
-                    later (Baltrum-AOS specification, Minimum reset lengths); nothing is in flight then, and the
-                    release edges are unchanged.
+                    taken. ``host{p}_rsp_valid`` is sampled low at edge 2 and later. ``link{s}_req_valid`` can be
+                    sampled high at edge 3 and is sampled low at edge 4 and later, and the link controllers, which are
+                    in reset then, drop it. Link inputs are ignored until the slice's reset is done. The cube link
+                    controllers must be reset by the same ``rst_n``. If the gated clock was stopped as ``rst_n`` fell,
+                    which happens only with every slice idle, the clock gate is on from edge 2 and each slice stage
+                    enters reset one edge later (Baltrum-AOS specification, Minimum reset lengths); nothing is in
+                    flight then, and the release edges are unchanged.
 ``axi_rst_n`` alone Resets the AXI4-Lite handshake state only. ``AWREADY``, ``WREADY``, ``ARREADY``, ``BVALID`` and
                     ``RVALID`` are low at every edge at which ``axi_rst_n`` is low and until the synchronizer
                     releases, and no transfer is accepted. A transfer accepted before the reset gets no response, and
                     a write among them may or may not have taken effect. Configuration, counters and traffic are
                     unaffected. A completion that the core side owed to a cleared transfer is dropped, so the first
                     transfer after the reset gets its own response.
-both                The union of both. AXI4-Lite ready stays low until the core's reset is done, even if ``axi_rst_n``
-                    was released first.
+both                The union of both. Once ``axi_rst_n`` is released, AXI4-Lite ready stays low until the slave
+                    sees the core ready again.
 =================== ==================================================================================================
 
 ``rst_n`` must stay low for at least 5 ``clk`` cycles and ``axi_rst_n`` for at least 2 ``axi_clk`` cycles, with the clocks running. The derivation is in Baltrum-AOS specification, Resets.

@@ -337,9 +337,9 @@ Resets
 
 ``rst_n`` resets the core domain and ``axi_rst_n`` the AXI4-Lite slave. Both are active low, asserted asynchronously at a two-stage ``reset_synchronizer`` on their own clock and released synchronously through it. Every other flop has a synchronous reset.
 
-The core reset leaves its synchronizer on the always-on branch and goes straight to the ``rst_n`` port of every slice, with no spine register between. The slice's boundary register is the reset stage of each pair, and the slice spreads the reset through one more stage of its own. Each slice returns ``reset_done`` from its last stage, and the spine registers it once per pair. The top counts a slice as done only after it has seen that slice's ``reset_done`` low since the release, so a level left over from before the reset is not taken. The host ports, both crossbars and the AXI4-Lite ready logic are held in reset by core ready, which is the synchronizer output and the collected reset done of all eight slices (DR-7).
+The core reset leaves its synchronizer on the always-on branch and goes straight to the ``rst_n`` port of every slice, with no spine register between. The slice's boundary register is the reset stage of each pair, and the slice spreads the reset through one more stage of its own. Each slice returns ``reset_done`` from its last stage, and the spine registers it once per pair. The top counts a slice as done only after it has seen that slice's ``reset_done`` low since the release, so a level left over from before the reset is not taken. The host ports and both crossbars are held in reset by core ready, which is the synchronizer output and the collected reset done of all eight slices, and the AXI4-Lite slave raises no ready while it sees core ready low (DR-7).
 
-Host ``req_ready`` is its ready register ANDed with the synchronizer output, and AWREADY, WREADY and ARREADY are their registers ANDed with the AXI4-Lite synchronizer output and with a third synchronizer (``u_clock_reset.u_core_axi_sync``) that takes ``rst_n`` on ``axi_clk``. All four ready outputs therefore fall as soon as ``rst_n`` is asserted, before any clock edge. The root clock gate is held on until the reset done collection is complete.
+Host ``req_ready`` is its ready register ANDed with the synchronizer output, so it falls as soon as ``rst_n`` is asserted, before any clock edge. AWREADY, WREADY and ARREADY are their registers ANDed with the AXI4-Lite synchronizer output alone. The AXI4-Lite slave is not in reset under ``rst_n`` alone, and its master runs on, so the slave takes core ready through a two-flop synchronizer on ``axi_clk`` (``u_clock_reset.u_core_axi_sync``) and every ``axi_clk`` flop that decides a handshake or a response sees one value of it at each edge. A ready can still rise at the first or second ``axi_clk`` edge after ``rst_n`` is asserted and falls at the next, and a transfer taken then is answered with SLVERR from the third edge. From the third edge no ready rises until the synchronizer shows core ready again. The root clock gate is held on until the reset done collection is complete.
 
 ``rst_n`` also resets the cube link controllers, so both ends of every link restart with full credits and nothing outstanding. A slice ignores link response and credit inputs until its ``reset_done`` is high (DR-8). ``axi_rst_n`` resets only the AXI4-Lite handshake state, never configuration or traffic (DR-9). What each reset alone and both together do at the ports is given in Baltrum-AOS interface.
 
@@ -362,7 +362,7 @@ core ready                             always-on at once             7
 host ready register                    always-on 1                   8
 ====================================== ========= =================== ===============
 
-Host ready therefore rises at edge 8 after the release, and a request offered in that cycle is taken at edge 9. AWREADY or ARREADY can rise at the first ``axi_clk`` edge after edge 7. The root gate is on from edge 2 of the reset at the latest, because the collection is cleared at edge 1, so the gated stages run even when the clock was stopped. Each stage passes the reset on at full length, so the pulse reaches every stage of every pair however short it is, and the end of the reset is set by the reset done return, not by ``rst_n``.
+Host ready therefore rises at edge 8 after the release, and a request offered in that cycle is taken at edge 9. AWREADY or ARREADY can rise at the third ``axi_clk`` edge after edge 7, once the synchronizer on ``axi_clk`` shows core ready. The root gate is on from edge 2 of the reset at the latest, because the collection is cleared at edge 1, so the gated stages run even when the clock was stopped. Each stage passes the reset on at full length, so the pulse reaches every stage of every pair however short it is, and the end of the reset is set by the reset done return, not by ``rst_n``.
 
 The minimum length is set by the cube link controllers, which share ``rst_n``. A slice stops driving link requests only once its logic is in reset, at edge 3, so ``link{s}_req_valid`` can still be sampled high at edge 3 and is sampled low at edge 4 and later. A controller that left reset before that edge would take the request and answer it after the slice had cleared its credits and cube tags (DR-8, DR-21). The RTL therefore needs ``rst_n`` low for 3 cycles, and the specification's minimum is 5 ``clk`` cycles, which keeps every controller in reset for two further edges. The host side needs no more, because the host ports, crossbars and response buffers are held in reset by core ready from the assertion until edge 8 after the release.
 
@@ -480,7 +480,7 @@ Every path is timed at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 35 ps
 Slice port budgets
 ------------------
 
-Every slice port is registered at the boundary, so each path across it is a flop, wire and a flop in 1,215 ps (the period less the setup uncertainty). Inside the slice a port path is only the boundary flop and its pin wire, so most of that is given to the top, which has the spine to cross.
+Every slice port is registered inside the slice, and each path across the boundary has 1,215 ps (the period less the setup uncertainty). Inside the slice a port path is only the boundary flop and its pin wire, so most of that is given to the top, which has the spine to cross. The split assumes a flop on the top's side as well, which ``req_credit`` lacks, because the returned credit enters the arbiter's grant of the same cycle (section Buffer depths), and which the link ports lack, because the top's edge strip lies between the block's pins and the slice's. The routed top does not keep every budget (Baltrum-AOS integration notes, Slice port budgets).
 
 ================================ ============= ====== ========================================
 ports                            outside (max) inside outside path
@@ -538,7 +538,7 @@ A slot costs about 390 cells below depth 8 and about 750 above it, where the slo
 Verification
 ============
 
-The top testbench is self-checking from this document and Baltrum-AOS interface, and its runs are ``workload``, ``random``, ``merge``, ``replay``, ``conflict``, ``backpressure``, ``config``, ``reset_core``, ``reset_axi``, ``reset_both`` and ``idle``.
+The top testbench is self-checking from this document and Baltrum-AOS interface, and its runs are ``workload``, ``random``, ``merge``, ``replay``, ``conflict``, ``backpressure``, ``config``, ``reset_core``, ``reset_axi``, ``reset_both``, ``reset_handshake`` and ``idle``.
 
 The ``workload`` run offers a request on every host port every cycle, at most two of a cycle's four to one slice, with a mix of every opcode and address reuse, and must give 4.00 requests per cycle. It keeps every slice within the admissible traffic with ``R`` zero and up to five requests ahead of one a cycle. A word owned by one host port is used again only after a returning request of its slice dispatched no earlier has been answered, because in-order release then shows that its entry is free. Each slice also has four shared words, each with one posted opcode. A shared word takes a request only when its last cube request has been sent, and a second host port may add one to the same word in the same cycle, which merges from the forwarding register. The generator also keeps every set to four live words, every vault to eight queue places and every slice to 128 cube tags. ``make workload-seeds`` runs it at seeds 1 to 20 and, with slice 3 held at the bound (``+workload_hot=3``), at seeds 1 to 4. ``make workload-seeds-bad`` must see two kinds of traffic fall below four requests a cycle at every seed it runs: slice 3 held one request past the bound (``+workload_backlog=6``, seeds 1 to 4), and the earlier mixed traffic (``+workload_mixed``, seeds 7 and 10), which keeps a slice within two requests ahead of one a cycle but uses words again while they are in flight, so that its bounced merges and waits break the bound.
 

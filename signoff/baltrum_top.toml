@@ -56,9 +56,9 @@ reason = "the floorplan stage swaps the top's flops for scan flops and placement
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["axi_core_reset_n_reg", "core_reset_n_reg", "u_clock_reset.u_core_axi_sync.first_stage_reg", "u_clock_reset.u_core_sync.first_stage_reg"]
+to = ["core_reset_n_reg", "u_clock_reset.u_core_sync.first_stage_reg"]
 modes = ["func"]
-reason = "rst_n asserts asynchronously and is released through the two-stage synchronizers of clk and axi_clk"
+reason = "rst_n asserts asynchronously and is released through the two-stage synchronizer of clk"
 
 [[crossing]]
 scheme = "reset"

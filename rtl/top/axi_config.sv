@@ -1,7 +1,7 @@
 module axi_config (
   input  logic        axi_clk,
   input  logic        axi_reset_n,
-  input  logic        axi_core_reset_n,
+  input  logic        axi_core_ready,
   input  logic        clk,
   input  logic        gated_clk,
   input  logic        core_reset_n,
@@ -62,10 +62,10 @@ module axi_config (
   logic [31:0] completion_data;
   logic        idle;
 
-  // the outputs fall as either reset is asserted, ahead of the registers behind them
-  assign s_axi_awready = awready && axi_reset_n && axi_core_reset_n;
-  assign s_axi_wready = wready && axi_reset_n && axi_core_reset_n;
-  assign s_axi_arready = arready && axi_reset_n && axi_core_reset_n;
+  // the outputs fall as axi_rst_n is asserted, ahead of the registers behind them
+  assign s_axi_awready = awready && axi_reset_n;
+  assign s_axi_wready = wready && axi_reset_n;
+  assign s_axi_arready = arready && axi_reset_n;
   assign s_axi_bvalid = bvalid && axi_reset_n;
   assign s_axi_rvalid = rvalid && axi_reset_n;
 
@@ -83,7 +83,7 @@ module axi_config (
       awready <= 1'b0;
       wready <= 1'b0;
       arready <= 1'b0;
-      if (idle && core_ready) begin
+      if (idle && axi_core_ready) begin
         if (s_axi_awvalid && s_axi_wvalid) begin
           awready <= 1'b1;
           wready <= 1'b1;
@@ -100,7 +100,7 @@ module axi_config (
       end
 
       // a transfer the core has not completed when it enters reset ends with SLVERR
-      if (request_pending && (!core_ready || completion)) begin
+      if (request_pending && (!axi_core_ready || completion)) begin
         request_pending <= 1'b0;
         bvalid <= request_write;
         rvalid <= !request_write;
@@ -126,7 +126,7 @@ module axi_config (
       request_address <= s_axi_araddr;
     end
 
-    if (request_pending && !core_ready) begin
+    if (request_pending && !axi_core_ready) begin
       s_axi_bresp <= SLVERR;
       s_axi_rresp <= SLVERR;
       s_axi_rdata <= 32'h00000000;

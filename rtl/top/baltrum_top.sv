@@ -99,7 +99,7 @@ module baltrum_top
   logic       core_reset_n;
   logic       core_ready;
   logic       axi_reset_n;
-  logic       axi_core_reset_n;
+  logic       axi_core_ready;
   logic       gate_enable;
   logic       request_active;
   logic       response_active;
@@ -236,7 +236,7 @@ module baltrum_top
   axi_config u_axi_config (
     .axi_clk(axi_clk),
     .axi_reset_n(axi_reset_n),
-    .axi_core_reset_n(axi_core_reset_n),
+    .axi_core_ready(axi_core_ready),
     .clk(clk),
     .gated_clk(gated_clk),
     .core_reset_n(core_reset_n),
@@ -284,7 +284,7 @@ module baltrum_top
     .core_reset_n(core_reset_n),
     .core_ready(core_ready),
     .axi_reset_n(axi_reset_n),
-    .axi_core_reset_n(axi_core_reset_n),
+    .axi_core_ready(axi_core_ready),
     .gate_enable(gate_enable)
   );
 

@@ -13,7 +13,7 @@ module clock_reset (
   output logic       core_reset_n,
   output logic       core_ready,
   output logic       axi_reset_n,
-  output logic       axi_core_reset_n,
+  output logic       axi_core_ready,
   output logic       gate_enable
 );
 
@@ -28,13 +28,6 @@ module clock_reset (
     .clk(axi_clk),
     .async_reset_n(axi_rst_n),
     .sync_reset_n(axi_reset_n)
-  );
-
-  // rst_n on axi_clk, so the axi ready outputs fall with it and rise only on an axi_clk edge
-  reset_synchronizer u_core_axi_sync (
-    .clk(axi_clk),
-    .async_reset_n(rst_n),
-    .sync_reset_n(axi_core_reset_n)
   );
 
   // reset done return
@@ -54,6 +47,14 @@ module clock_reset (
 
   // ready falls with the synchronizer output, one edge ahead of all_done
   assign core_ready = core_reset_n && all_done;
+
+  // the axi side sees the core's state only through axi_clk flops, its reset as well as its release,
+  // so the AXI4-Lite slave and its master always agree on a handshake around a core reset
+  signal_synchronizer u_core_axi_sync (
+    .clk(axi_clk),
+    .async_in(core_ready),
+    .sync_out(axi_core_ready)
+  );
 
   // root gate enable and hold
   localparam logic [2:0] HOLD_CYCLES = 3'd4;

@@ -343,11 +343,19 @@ module baltrum_tb;
   int reset_age;
   int core_reset_cycles;
   bit taken_since_reset;
-  bit core_ready_seen;
   bit verbose;
   int axi_reset_edges;
   longint core_release_edge;
   realtime core_release_time;
+
+  // core reset as the AXI4-Lite slave sees it
+  int axi_core_edges;
+  int axi_core_ready_edges;
+  bit axi_core_window;
+  bit axi_ready_was_high;
+  bit core_ready_known;
+  realtime core_ready_time;
+  bit axi_cut_of [int];
 
   function automatic int key_of(int port, logic [10:0] tag);
     return port * 2048 + int'(tag);
@@ -699,7 +707,10 @@ module baltrum_tb;
   always @(negedge rst_n) begin
     reset_age = 0;
     taken_since_reset = 0;
-    core_ready_seen = 0;
+    axi_core_edges = 0;
+    axi_core_ready_edges = 0;
+    axi_core_window = 1;
+    core_ready_known = 0;
   end
 
   always @(posedge clk) begin
@@ -747,11 +758,12 @@ module baltrum_tb;
       if (core_reset_edges != 0) begin
         core_release_edge = edge_count;
         core_release_time = $realtime;
+
+        // STATUS bit 0 is 1 from edge 7 after the release
+        core_ready_time = $realtime + 6 * period_ns;
+        core_ready_known = 1;
       end
       core_reset_edges = 0;
-      if (host_req_ready[0] === 1'b1) begin
-        core_ready_seen = 1;
-      end
 
       // lane order holds for the armed cycle only
       if (lane_order_armed) begin
@@ -871,10 +883,42 @@ module baltrum_tb;
   logic [31:0] axi_data_of [int];
   bit axi_dropped_of [int];
   realtime axi_taken_time_of [int];
+  int axi_write_answers;
+  int axi_read_answers;
+
+  // master input delay
+  realtime axi_ready_delay;
+  logic delayed_awready;
+  logic delayed_wready;
+  logic delayed_arready;
+
+  // With a delay set, the master's flops take the ready outputs as they stood
+  // that long before each axi_clk edge, as through the port's outside delay.
+  initial forever begin
+    @(posedge axi_clk);
+    if (axi_ready_delay > 0) begin
+      #(2.0 * period_ns - axi_ready_delay);
+      delayed_awready = s_axi_awready;
+      delayed_wready = s_axi_wready;
+      delayed_arready = s_axi_arready;
+    end
+  end
+
+  // ready outputs just after each axi_clk edge, which only axi_rst_n may change before the next
+  logic [2:0] ready_after_edge;
+  bit axi_reset_since_edge;
+
+  initial forever begin
+    @(posedge axi_clk);
+    #0.01;
+    ready_after_edge = {s_axi_awready, s_axi_wready, s_axi_arready};
+    axi_reset_since_edge = !axi_rst_n;
+  end
 
   // The master shares axi_rst_n, so a transfer it holds when the reset is
   // asserted is abandoned there and then, never offered again.
   always @(negedge axi_rst_n) begin
+    axi_reset_since_edge = 1;
     if (axi_busy) begin
       axi_dropped_of[axi_active_serial] = 1;
       axi_done_serial = axi_active_serial;
@@ -893,7 +937,30 @@ module baltrum_tb;
   end
 
   always @(posedge axi_clk) begin
+    logic awready;
+    logic wready;
+    logic arready;
+    bit ready_high;
     axi_edge_count++;
+
+    // Edges are counted from rst_n falling, and again from core ready rising at
+    // clk edge 7 of the release. The slave sees core ready at the third edge
+    // after that, so a ready it raises there is sampled at the fourth.
+    axi_core_edges++;
+    if (rst_n && core_ready_known && $realtime > core_ready_time + period_ns / 4) begin
+      axi_core_ready_edges++;
+    end
+    if (axi_core_ready_edges >= 4) begin
+      axi_core_window = 0;
+    end
+    ready_high = s_axi_awready === 1'b1 || s_axi_wready === 1'b1 || s_axi_arready === 1'b1;
+    if (checking && !axi_reset_since_edge && {s_axi_awready, s_axi_wready, s_axi_arready} !== ready_after_edge) begin
+      fail($sformatf("AXI ready changed between axi_clk edges, from %b to %b (AWREADY, WREADY, ARREADY)", ready_after_edge, {s_axi_awready, s_axi_wready, s_axi_arready}));
+    end
+
+    awready = (axi_ready_delay > 0) ? delayed_awready : s_axi_awready;
+    wready = (axi_ready_delay > 0) ? delayed_wready : s_axi_wready;
+    arready = (axi_ready_delay > 0) ? delayed_arready : s_axi_arready;
     if (!axi_rst_n) begin
       axi_reset_edges++;
       if (checking) begin
@@ -909,18 +976,37 @@ module baltrum_tb;
       s_axi_arvalid <= 1'b0;
       s_axi_bready <= 1'b0;
       s_axi_rready <= 1'b0;
+      axi_ready_was_high = 0;
     end else begin
       axi_reset_edges = 0;
-      if (checking && !rst_n) begin
-        if (s_axi_awready === 1'b1 || s_axi_arready === 1'b1) begin
-          fail("AXI ready high in core reset");
+
+      // In the core reset a ready sampled at edge n rose at edge n-1, and only
+      // edges 0 to 2 may raise one, for a single cycle.
+      if (checking && axi_core_window && ready_high) begin
+        if (axi_core_edges > 3 && axi_core_ready_edges == 0) begin
+          fail($sformatf("AXI ready rose at axi_clk edge %0d after rst_n fell", axi_core_edges - 1));
+        end else if (axi_core_edges > 3) begin
+          fail($sformatf("AXI ready rose at axi_clk edge %0d after core ready rose, before the slave sees it", axi_core_ready_edges - 1));
+        end else if (axi_ready_was_high) begin
+          fail($sformatf("AXI ready still high at axi_clk edge %0d after rst_n fell", axi_core_edges));
         end
+      end
+      axi_ready_was_high = ready_high;
+
+      // A response not on the pins by edge 1 after rst_n fell must be SLVERR.
+      if (axi_core_window && axi_core_edges == 2 && axi_busy && axi_taken_time_of.exists(axi_active_serial)
+          && (axi_write_kind ? s_axi_bvalid : s_axi_rvalid) !== 1'b1) begin
+        axi_cut_of[axi_active_serial] = 1;
       end
 
       // responses
       if (s_axi_bvalid === 1'b1 && s_axi_bready) begin
+        axi_write_answers++;
         if (axi_busy && axi_write_kind && axi_aw_done && axi_w_done) begin
           axi_response_of[axi_active_serial] = s_axi_bresp;
+          if (checking && axi_cut_of.exists(axi_active_serial) && s_axi_bresp != SLVERR) begin
+            fail($sformatf("write cut by the core reset answered %0d", s_axi_bresp));
+          end
           axi_busy = 0;
           axi_done_serial = axi_active_serial;
         end else if (checking) begin
@@ -928,9 +1014,13 @@ module baltrum_tb;
         end
       end
       if (s_axi_rvalid === 1'b1 && s_axi_rready) begin
+        axi_read_answers++;
         if (axi_busy && !axi_write_kind && axi_ar_done) begin
           axi_response_of[axi_active_serial] = s_axi_rresp;
           axi_data_of[axi_active_serial] = s_axi_rdata;
+          if (checking && axi_cut_of.exists(axi_active_serial) && (s_axi_rresp != SLVERR || s_axi_rdata !== 32'h0)) begin
+            fail($sformatf("read cut by the core reset answered %0d with data %h", s_axi_rresp, s_axi_rdata));
+          end
           axi_busy = 0;
           axi_done_serial = axi_active_serial;
         end else if (checking) begin
@@ -942,25 +1032,27 @@ module baltrum_tb;
         fail("AWREADY high without WVALID");
       end
 
-      // no transfer before the core is out of reset
-      if (checking && ((s_axi_awvalid && s_axi_awready === 1'b1) || (s_axi_arvalid && s_axi_arready === 1'b1))) begin
-        if (!rst_n || (!core_ready_seen && host_req_ready[0] !== 1'b1)) begin
-          fail("AXI transfer accepted before the core reset was done");
-        end
+      // no transfer in the core reset but at edges 1 to 3
+      if (checking && axi_core_window && axi_core_edges > 3
+          && ((s_axi_awvalid && s_axi_awready === 1'b1) || (s_axi_arvalid && s_axi_arready === 1'b1))) begin
+        fail($sformatf("AXI transfer taken at axi_clk edge %0d after rst_n fell, before the slave sees core ready", axi_core_edges));
       end
 
       // address and data handshakes
-      if (s_axi_awvalid && s_axi_awready === 1'b1) begin
+      if (s_axi_awvalid && awready === 1'b1) begin
         axi_aw_done = 1;
       end
-      if (s_axi_wvalid && s_axi_wready === 1'b1) begin
+      if (s_axi_wvalid && wready === 1'b1) begin
         axi_w_done = 1;
       end
-      if (s_axi_arvalid && s_axi_arready === 1'b1) begin
+      if (s_axi_arvalid && arready === 1'b1) begin
         axi_ar_done = 1;
       end
       if (axi_busy && !axi_taken_time_of.exists(axi_active_serial) && (axi_write_kind ? (axi_aw_done && axi_w_done) : axi_ar_done)) begin
         axi_taken_time_of[axi_active_serial] = $realtime;
+        if (axi_core_window) begin
+          axi_cut_of[axi_active_serial] = 1;
+        end
       end
 
       if (!axi_busy && axi_go) begin
@@ -3064,16 +3156,17 @@ module baltrum_tb;
     end
   endtask
 
-  // a transfer waiting through the core reset is taken by edge 12 after the release
+  // Core ready rises at edge 7 after the release and the slave sees it at the
+  // third axi_clk edge after that (12 or 13), so a waiting transfer is taken at 14 or 15.
   function automatic void check_first_transfer(int round, int serial);
     int taken_edge;
     if (!axi_taken_time_of.exists(serial)) begin
       fail($sformatf("round %0d: AXI transfer offered in the core reset was never taken", round));
       return;
     end
-    taken_edge = int'((axi_taken_time_of[serial] - core_release_time) / period_ns + 0.5) + 1;
-    if (taken_edge > 12) begin
-      fail($sformatf("round %0d: AXI transfer offered in the core reset taken at edge %0d after the release", round, taken_edge));
+    taken_edge = int'((axi_taken_time_of[serial] - core_release_time) / period_ns) + 1;
+    if (taken_edge < 14 || taken_edge > 15) begin
+      fail($sformatf("round %0d: AXI transfer offered in the core reset taken at edge %0d after the release, expected 14 or 15", round, taken_edge));
     end
   endfunction
 
@@ -3095,12 +3188,20 @@ module baltrum_tb;
     logic [31:0] expected;
     bit dropped;
     bit write_pending;
-    bit write_taken;
-    bit write_done;
+    bit write_cut;
+    bit write_late;
+    bit read_waits;
     int write_serial;
     int read_serial;
+    int waiting_rounds;
+    int cut_rounds;
+    realtime fall_time;
 
+    waiting_rounds = 0;
+    cut_rounds = 0;
     for (int round = 0; round < 24; round++) begin
+      write_cut = 0;
+      write_late = 0;
       set_all_latencies(random_range(2, 8), random_range(10, 40));
       build_pools(8, 2);
       traffic = (round % 2 == 0) ? RANDOM : MIXED;
@@ -3115,12 +3216,11 @@ module baltrum_tb;
         cycles(random_range(3));
       end
 
-      // A write whose OKAY is already on the B channel has taken effect, so only
-      // a write taken and not yet answered must get SLVERR.
+      // A write answered by axi_clk edge 1 of the reset keeps its OKAY. One taken
+      // and not answered by then, or taken in the reset, gets SLVERR and no effect.
       #(period_ns * reset_offset(5, 90));
       rst_n = 1'b0;
-      write_taken = write_pending && axi_taken(write_serial);
-      write_done = write_pending && (axi_finished(write_serial) || s_axi_bvalid === 1'b1);
+      fall_time = $realtime;
       note_reset();
       first_cycle_requests(round);
       fork
@@ -3131,27 +3231,42 @@ module baltrum_tb;
         begin
           if (write_pending) begin
             axi_finish(write_serial, response, data, dropped);
-            if (write_taken && !write_done && response != SLVERR) begin
-              fail($sformatf("round %0d: write taken before the core reset answered %0d", round, response));
+            write_cut = axi_cut_of.exists(write_serial);
+            write_late = !write_cut && axi_taken(write_serial) && axi_taken_time_of[write_serial] > fall_time;
+            if (write_cut && response != SLVERR) begin
+              fail($sformatf("round %0d: write cut by the core reset answered %0d", round, response));
             end
-            if ((!write_taken || write_done) && response != OKAY) begin
-              fail($sformatf("round %0d: write %s the core reset answered %0d", round, write_taken ? "finished before" : "taken after", response));
+            if (!write_cut && response != OKAY) begin
+              fail($sformatf("round %0d: write %s the core reset answered %0d", round, write_late ? "taken after" : "answered before", response));
             end
+            if (write_late) begin
+              check_first_transfer(round, write_serial);
+              waiting_rounds++;
+            end
+            cut_rounds += int'(write_cut);
           end
           axi_start(0, SCRATCH, '0, '0, read_serial);
+          read_waits = !core_ready_known || $realtime < core_ready_time;
         end
       join
 
-      // the write or read that waited through the reset
+      // the read offered in the reset, and SCRATCH as the write left it
       axi_finish(read_serial, response, data, dropped);
-      if (write_pending && !write_taken) begin
-        check_first_transfer(round, write_serial);
-      end else if (!write_pending || write_done) begin
-        check_first_transfer(round, read_serial);
-      end
-      expected = (write_pending && !write_taken) ? written : 32'h0;
-      if (response != OKAY || data !== expected) begin
-        fail($sformatf("round %0d: SCRATCH read after the core reset gave %h response %0d, expected %h", round, data, response, expected));
+      expected = (write_pending && write_late) ? written : 32'h0;
+      if (axi_cut_of.exists(read_serial)) begin
+        if (response != SLVERR || data !== 32'h0) begin
+          fail($sformatf("round %0d: read cut by the core reset gave %h response %0d", round, data, response));
+        end
+        cut_rounds++;
+        expect_read(SCRATCH, expected);
+      end else begin
+        if (read_waits) begin
+          check_first_transfer(round, read_serial);
+          waiting_rounds++;
+        end
+        if (response != OKAY || data !== expected) begin
+          fail($sformatf("round %0d: SCRATCH read after the core reset gave %h response %0d, expected %h", round, data, response, expected));
+        end
       end
       check_first_cycle(round);
       expect_read(CONTROL, 32'h1);
@@ -3159,6 +3274,9 @@ module baltrum_tb;
       drain(0);
       adopt_reset_words();
       check_counters();
+    end
+    if (waiting_rounds == 0 || cut_rounds == 0) begin
+      fail($sformatf("%0d rounds with a transfer waiting through the core reset and %0d with one cut by it", waiting_rounds, cut_rounds));
     end
     check_memory();
   endtask
@@ -3264,9 +3382,8 @@ module baltrum_tb;
   task automatic run_reset_both();
     logic [1:0] response;
     logic [31:0] data;
+    logic [1:0] expected;
     bit dropped;
-    bit taken;
-    bit done;
     int serial;
     int read_serial;
 
@@ -3297,14 +3414,10 @@ module baltrum_tb;
       core_end = core_start + core_reset_cycles + ((round % 4 == 3) ? 0 : (round % 3));
       axi_end = axi_start_time + 2 * AXI_RESET_CYCLES + ((round % 4 == 3) ? 3 : 0);
       #(period_ns * reset_offset(10, 90));
-      taken = 0;
-      done = 0;
       fork
         begin
           #(period_ns * core_start);
           rst_n = 1'b0;
-          taken = axi_taken(serial);
-          done = axi_finished(serial) || s_axi_bvalid === 1'b1 || s_axi_rvalid === 1'b1;
           note_reset();
           first_cycle_requests(round);
           #(period_ns * (core_end - core_start));
@@ -3327,11 +3440,17 @@ module baltrum_tb;
 
       // the transfer from before the resets is answered, if at all, as the core reset says
       axi_finish(serial, response, data, dropped);
-      if (!dropped && response != ((taken && !done) ? SLVERR : OKAY)) begin
-        fail($sformatf("round %0d: transfer from before both resets answered %0d", round, response));
+      expected = axi_cut_of.exists(serial) ? SLVERR : OKAY;
+      if (!dropped && response != expected) begin
+        fail($sformatf("round %0d: transfer from before both resets answered %0d, expected %0d", round, response, expected));
       end
       axi_finish(read_serial, response, data, dropped);
-      if (dropped || response != OKAY || data != 0) begin
+      if (!dropped && axi_cut_of.exists(read_serial)) begin
+        if (response != SLVERR || data != 0) begin
+          fail($sformatf("round %0d: SCRATCH read cut by the core reset gave %h response %0d", round, data, response));
+        end
+        expect_read(SCRATCH, 32'h0);
+      end else if (dropped || response != OKAY || data != 0) begin
         fail($sformatf("round %0d: SCRATCH read after both resets gave %h response %0d", round, data, response));
       end
       check_first_cycle(round);
@@ -3341,6 +3460,239 @@ module baltrum_tb;
       check_counters();
     end
     check_memory();
+  endtask
+
+  // AXI4-Lite handshake cut by the core reset
+  localparam int ANSWER_CYCLES = 100;
+
+  // The slave raises ready at axi_clk edge A and rst_n falls lead_ps before edge
+  // A+1. The master sees ready delay_ps late, so it takes the transfer at A+1.
+  task automatic reset_in_handshake(bit write, int delay_ps, int lead_ps, int length);
+    string access;
+    string what;
+    int serial;
+    int waited;
+    int answers;
+    int taken_edge;
+    bit raised;
+    bit answered;
+    bit dropped;
+    realtime raise_time;
+    logic [1:0] response;
+    logic [31:0] data;
+
+    access = write ? "write" : "read";
+    what = $sformatf("SCRATCH %s, master delay %0d ps, rst_n %0d ps before the edge", access, delay_ps, lead_ps);
+    @(negedge axi_clk);
+    axi_ready_delay = delay_ps / 1000.0;
+    delayed_awready = s_axi_awready;
+    delayed_wready = s_axi_wready;
+    delayed_arready = s_axi_arready;
+    answers = axi_write_answers + axi_read_answers;
+    axi_start(write, SCRATCH, random_bits() | 32'h1, 4'hF, serial);
+
+    // edge A
+    raised = 0;
+    waited = 0;
+    while (!raised && waited < 20) begin
+      @(posedge axi_clk);
+      raise_time = $realtime;
+      #(0.05);
+      raised = write ? (s_axi_awready === 1'b1 && s_axi_wready === 1'b1) : (s_axi_arready === 1'b1);
+      waited++;
+    end
+    if (!raised) begin
+      fail($sformatf("%s: ready never rose", what));
+      finish_run();
+    end
+
+    #(raise_time + 2.0 * period_ns - lead_ps / 1000.0 - $realtime);
+    rst_n = 1'b0;
+    fork
+      begin
+        #(period_ns * length);
+        rst_n = 1'b1;
+      end
+      begin
+        waited = 0;
+        while (!axi_finished(serial) && waited < ANSWER_CYCLES) begin
+          @(negedge axi_clk);
+          waited++;
+        end
+      end
+    join
+
+    if (!axi_taken(serial)) begin
+      fail($sformatf("%s: the master did not take the transfer", what));
+    end else begin
+      taken_edge = int'((axi_taken_time_of[serial] - raise_time) / (2.0 * period_ns));
+      if (taken_edge != 1) begin
+        fail($sformatf("%s: the master took the transfer at edge A+%0d, not at A+1", what, taken_edge));
+      end
+    end
+
+    answered = axi_finished(serial);
+    if (!answered) begin
+      fail($sformatf("%s: taken by the master at the first axi_clk edge of the core reset, no %s within %0d axi_clk cycles",
+                     what, write ? "BVALID" : "RVALID", ANSWER_CYCLES));
+
+      // only the master's own reset ends the transfer
+      axi_rst_n = 1'b0;
+      #(2.0 * period_ns * AXI_RESET_CYCLES);
+      axi_rst_n = 1'b1;
+    end
+    axi_finish(serial, response, data, dropped);
+    if (answered && (response != SLVERR || (!write && data !== 32'h0))) begin
+      fail($sformatf("%s: answered %0d with data %h, expected SLVERR", what, response, data));
+    end
+
+    // no second answer, and the port works after the reset
+    wait_ready();
+    cycles(QUIET_CYCLES);
+    if (axi_write_answers + axi_read_answers - answers != int'(answered)) begin
+      fail($sformatf("%s: the master saw %0d responses to one transfer", what, axi_write_answers + axi_read_answers - answers));
+    end
+    answers = axi_write_answers + axi_read_answers;
+    expect_read(ID, ID_VALUE);
+    expect_read(SCRATCH, 32'h0);
+    if (axi_write_answers + axi_read_answers - answers != 2) begin
+      fail($sformatf("%s: the master saw %0d responses to the two reads after the reset", what, axi_write_answers + axi_read_answers - answers));
+    end
+  endtask
+
+  // The transfer is offered so that the slave first sees it at axi_clk edge
+  // seen after rst_n falls, where edge 0 is the last edge before the fall. One
+  // seen at edge -1 is taken at edge 0 and keeps its answer only if the
+  // response is on the pins by edge 1.
+  task automatic ready_edges(bit write, real phase, int length, int seen, inout int latest_in_reset, inout int first_release, inout int last_release);
+    string what;
+    realtime start;
+    realtime rise_time;
+    logic [31:0] written;
+    logic [1:0] response;
+    logic [1:0] expected;
+    logic [31:0] data;
+    bit dropped;
+    bit rose;
+    bit held;
+    int serial;
+    int rise_edge;
+    int release_edge;
+    int ready_edge;
+
+    what = $sformatf("%s first seen at axi_clk edge %0d, rst_n falling %.2f axi_clk cycles after edge 0 for %0d cycles", write ? "write" : "read", seen, phase, length);
+    axi_ready_delay = 0;
+    written = random_bits() | 32'h1;
+    @(posedge axi_clk);
+    start = $realtime;
+    fork
+      begin
+        #(2.0 * period_ns * (3 + phase));
+        rst_n = 1'b0;
+        #(period_ns * length);
+        rst_n = 1'b1;
+      end
+      begin
+        #(2.0 * period_ns * (seen + 1) + 0.05);
+        axi_start(write, SCRATCH, written, 4'hF, serial);
+      end
+
+      // first rise, and the fall at the next edge
+      begin
+        rose = 0;
+        for (int edges = 0; edges < 60 && !rose; edges++) begin
+          @(posedge axi_clk);
+          rise_time = $realtime;
+          #0.05;
+          rose = write ? (s_axi_awready === 1'b1 && s_axi_wready === 1'b1) : (s_axi_arready === 1'b1);
+          ready_edge = axi_core_ready_edges;
+        end
+        @(posedge axi_clk);
+        #0.05;
+        held = s_axi_awready === 1'b1 || s_axi_wready === 1'b1 || s_axi_arready === 1'b1;
+      end
+    join
+
+    if (!rose) begin
+      fail($sformatf("%s: ready never rose", what));
+      finish_run();
+    end
+    if (held) begin
+      fail($sformatf("%s: ready still high one axi_clk edge after it rose", what));
+    end
+    rise_edge = int'((rise_time - start) / (2.0 * period_ns)) - 3;
+    release_edge = int'((rise_time - core_release_time) / period_ns) + 1;
+    axi_finish(serial, response, data, dropped);
+    if (seen <= 2) begin
+      if (rise_edge != seen) begin
+        fail($sformatf("%s: ready rose at axi_clk edge %0d after rst_n fell, expected %0d", what, rise_edge, seen));
+      end
+      if (!axi_taken(serial) || axi_taken_time_of[serial] != rise_time + 2.0 * period_ns) begin
+        fail($sformatf("%s: not taken at the axi_clk edge after ready rose", what));
+      end
+      expected = (seen >= 0 || axi_cut_of.exists(serial)) ? SLVERR : OKAY;
+      if (response != expected || (!write && data !== 32'h0)) begin
+        fail($sformatf("%s: answered %0d with data %h, expected %0d and zero data", what, response, data, expected));
+      end
+      expect_read(SCRATCH, 32'h0);
+    end else begin
+      if (ready_edge != 3) begin
+        fail($sformatf("%s: ready rose at axi_clk edge %0d after rst_n fell, edge %0d after the release, not at the third axi_clk edge after edge 7",
+                       what, rise_edge, release_edge));
+      end
+      if (response != OKAY || (!write && data !== 32'h0)) begin
+        fail($sformatf("%s: answered %0d with data %h after the reset, expected OKAY", what, response, data));
+      end
+      expect_read(SCRATCH, write ? written : 32'h0);
+    end
+
+    if (rise_edge <= 0 || ready_edge == 0) begin
+      latest_in_reset = (rise_edge > latest_in_reset) ? rise_edge : latest_in_reset;
+    end else begin
+      first_release = (release_edge < first_release) ? release_edge : first_release;
+      last_release = (release_edge > last_release) ? release_edge : last_release;
+    end
+    wait_ready();
+    cycles(8);
+  endtask
+
+  task automatic run_reset_handshake();
+    int delays [3] = '{640, 820, 1000};
+    int shares [3] = '{20, 50, 90};
+    real phases [6] = '{0.02, 0.1, 0.35, 0.6, 0.85, 0.98};
+    int round;
+    int latest_in_reset;
+    int first_release;
+    int last_release;
+    round = 0;
+    foreach (delays[d]) begin
+      foreach (shares[s]) begin
+        for (int kind = 0; kind < 2; kind++) begin
+          reset_in_handshake(kind == 0, delays[d], delays[d] * shares[s] / 100, core_reset_cycles + (round / 2) % 2);
+          round++;
+        end
+      end
+    end
+
+    // ready edges around the core reset at several phases of both clocks
+    latest_in_reset = -1;
+    first_release = 1000;
+    last_release = -1;
+    foreach (phases[f]) begin
+      for (int length = core_reset_cycles; length <= core_reset_cycles + 1; length++) begin
+        for (int seen = -1; seen <= 4; seen++) begin
+          for (int kind = 0; kind < 2; kind++) begin
+            ready_edges(kind == 0, phases[f], length, seen, latest_in_reset, first_release, last_release);
+          end
+        end
+      end
+    end
+    $display("FIGURE ready_latest_edge_in_reset %0d", latest_in_reset);
+    $display("FIGURE ready_clk_edge_after_release %0d to %0d", first_release, last_release);
+    if (latest_in_reset != 2 || first_release != 12 || last_release != 13) begin
+      fail($sformatf("ready rose at axi_clk edge %0d at the latest in the core reset and at clk edges %0d to %0d after the release, expected 2 and 12 to 13",
+                     latest_in_reset, first_release, last_release));
+    end
   endtask
 
   // root clock gate
@@ -3504,8 +3856,17 @@ module baltrum_tb;
     axi_request_serial = 0;
     axi_active_serial = 0;
     axi_done_serial = 0;
+    axi_write_answers = 0;
+    axi_read_answers = 0;
+    axi_ready_delay = 0;
     core_reset_edges = 0;
     axi_reset_edges = 0;
+    axi_core_edges = 0;
+    axi_core_ready_edges = 0;
+    axi_core_window = 0;
+    axi_ready_was_high = 0;
+    axi_reset_since_edge = 1;
+    core_ready_known = 0;
     reset_age = 0;
     requests_accepted = 0;
     posted_accepted = 0;
@@ -3569,7 +3930,6 @@ module baltrum_tb;
     core_reset_cycles = CORE_RESET_CYCLES;
     void'($value$plusargs("core_reset_cycles=%d", core_reset_cycles));
     taken_since_reset = 1;
-    core_ready_seen = 0;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
@@ -3591,6 +3951,7 @@ module baltrum_tb;
       "reset_core": run_reset_core();
       "reset_axi": run_reset_axi();
       "reset_both": run_reset_both();
+      "reset_handshake": run_reset_handshake();
       "idle": run_idle();
       default: fail($sformatf("unknown run %s", test_name));
     endcase

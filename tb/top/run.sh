@@ -11,7 +11,7 @@ if [ "${1:-}" = "-s" ]; then
   shift 2
 fi
 
-runs=(workload random merge replay conflict backpressure config reset_core reset_axi reset_both idle)
+runs=(workload random merge replay conflict backpressure config reset_core reset_axi reset_both reset_handshake idle)
 if [ $# -gt 0 ]; then
   runs=("$@")
 fi
