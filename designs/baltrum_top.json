@@ -24,6 +24,7 @@
     "rtl/top/request_xbar.sv",
     "rtl/top/response_buffer.sv",
     "rtl/top/response_xbar.sv",
+    "rtl/top/signal_synchronizer.sv",
     "rtl/top/slice_arbiter.sv",
     "rtl/top/spine_registers.sv"
   ],

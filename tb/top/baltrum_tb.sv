@@ -3688,7 +3688,8 @@ module baltrum_tb;
       end
     end
     $display("FIGURE ready_latest_edge_in_reset %0d", latest_in_reset);
-    $display("FIGURE ready_clk_edge_after_release %0d to %0d", first_release, last_release);
+    $display("FIGURE ready_clk_edge_after_release_first %0d", first_release);
+    $display("FIGURE ready_clk_edge_after_release_last %0d", last_release);
     if (latest_in_reset != 2 || first_release != 12 || last_release != 13) begin
       fail($sformatf("ready rose at axi_clk edge %0d at the latest in the core reset and at clk edges %0d to %0d after the release, expected 2 and 12 to 13",
                      latest_in_reset, first_release, last_release));
