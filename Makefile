@@ -73,13 +73,15 @@ $(SLICE_BUILD)/3_place.odb: $(SLICE_BUILD)/place.stamp
 	$(call run,3_place,$(SLICE_ENV) $(OPENROAD) flow/lib/place.tcl)
 	@cat $(SLICE_BUILD)/3_place.summary.rpt
 
-# each corner in a session of its own, or the fast view takes the slow clock-to-output
+# The views are written at one thread, since their margin measurement differs between runs at
+# four. Each corner has a session of its own, or the fast view takes the slow clock-to-output.
+VIEW_OPENROAD := openroad -threads 1 -no_init -exit
 $(SLICE_BUILD)/baltrum_slice_%.lib: $(SLICE_BUILD)/views.stamp
-	$(call run,views_$*,$(SLICE_ENV) $(SLICE_VIEW_ENV) FLOW_CORNER=$(if $(filter slow,$*),SS,$(if $(filter typical,$*),TT,FF)) FLOW_VIEW=$* $(OPENROAD) flow/lib/timing_model.tcl)
+	$(call run,views_$*,$(SLICE_ENV) $(SLICE_VIEW_ENV) FLOW_CORNER=$(if $(filter slow,$*),SS,$(if $(filter typical,$*),TT,FF)) FLOW_VIEW=$* $(VIEW_OPENROAD) flow/lib/timing_model.tcl)
 
 # the abstract that the top is built on, with its supply pins in pieces of 5.4 um
 $(SLICE_BUILD)/baltrum_slice_views.lef: $(SLICE_BUILD)/views.stamp
-	$(call run,views_abstract,$(SLICE_ENV) $(SLICE_VIEW_ENV) FLOW_VIEW=abstract FLOW_SUPPLY_PIN_PIECE=5.4 FLOW_VIEW_OUT=$@ $(OPENROAD) flow/lib/timing_model.tcl)
+	$(call run,views_abstract,$(SLICE_ENV) $(SLICE_VIEW_ENV) FLOW_VIEW=abstract FLOW_SUPPLY_PIN_PIECE=5.4 FLOW_VIEW_OUT=$@ $(VIEW_OPENROAD) flow/lib/timing_model.tcl)
 
 # CI: synthesis through placement, then constraints, macros and supplies on the placed database
 ci-slice: $(SLICE_BUILD)/3_place.odb

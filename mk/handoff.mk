@@ -3,6 +3,8 @@ HANDOFF_WORK := build/handoff_work
 HANDOFF_THREADS ?= 4
 HANDOFF_TIME_LIMIT ?= 3600
 HANDOFF_OPENROAD = timeout $(HANDOFF_TIME_LIMIT) openroad -threads $(HANDOFF_THREADS) -no_init -exit
+# timing views at one thread, the only count at which they repeat exactly
+HANDOFF_VIEW_OPENROAD = timeout $(HANDOFF_TIME_LIMIT) openroad -threads 1 -no_init -exit
 HANDOFF_CORNERS := slow typical fast
 corner_of = $(if $(filter slow,$(1)),SS,$(if $(filter typical,$(1)),TT,FF))
 
@@ -45,7 +47,7 @@ endef
 # a session writes its view under a temporary name, which is renamed once the session has ended well
 define handoff_session
 	@mkdir -p $(@D) $(HANDOFF_WORK)/logs
-	$(2) FLOW_VIEW_OUT=$@.partial $(HANDOFF_OPENROAD) flow/lib/timing_model.tcl > $(HANDOFF_WORK)/logs/$(1).log 2>&1 \
+	$(2) FLOW_VIEW_OUT=$@.partial $(HANDOFF_VIEW_OPENROAD) flow/lib/timing_model.tcl > $(HANDOFF_WORK)/logs/$(1).log 2>&1 \
 	  || (tail -20 $(HANDOFF_WORK)/logs/$(1).log; rm -f $@.partial; exit 1)
 	@mv $@.partial $@
 endef
