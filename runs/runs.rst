@@ -277,5 +277,6 @@ Records:
 - Top route on the signed-off slice
 - Top sign-off on the signed-off slice
 - Top rebuilt on the derated slice views
+- AXI4-Lite handshake under the core reset, and other traffic
 
 Pictures: ``slice_place.png``, ``top_place.png``, ``slice_route.png``, ``top_route.png`` and ``top_clock.png`` (``make pictures``); the two top pictures after routing are of the final database of the record Top sign-off on the signed-off slice.

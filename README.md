@@ -4,9 +4,9 @@ Baltrum-AOS is the near-memory atomic offload scheduler between a graph-analytic
 
 ![Top level after routing](runs/top_route.png)
 
-Both levels are signed off: `signoff run` gives SIGNOFF PASS for the slice on floorplan D (commit 98826fb, run record Slice sign-off on floorplan D) and for the top built on that slice's views (flow of commit 67074ce, run record Top sign-off on the signed-off slice). The project's own flat timing across both levels still fails: the slice's timing view, by which sign-off times the top, reads better than flat timing by up to 107.8 ps, and flat timing finds hold misses of up to 4.6 ps (functional) and 11.6 ps (shift) at the fast corner on link and scan inputs into the slices. From commit a09a6a6 the flow writes the slice's timing views with derated checks over input slew, so that sign-off sees those misses; the top has not yet been rebuilt and signed off on the new views. Release 1.0 has not been made. The picture above is the routed top of that sign-off (`make pictures`; `runs/top_clock.png` shows its clock wires with the hub's units in colour).
+Both levels have been signed off: `signoff run` gives SIGNOFF PASS for the slice on floorplan D (commit 98826fb, run record Slice sign-off on floorplan D) and for the top built on that slice's views (flow of commit 67074ce, run record Top sign-off on the signed-off slice). The top's RTL has changed since: from commit 1454e9a the AXI4-Lite slave sees the core reset only through flops on `axi_clk`. That change has not been laid out, so the signed-off top is of the RTL before it and the top must be built and signed off again. The slice is signed off against port budgets that the routed top does not keep, so its sign-off does not cover these crossings (Baltrum-AOS integration notes, Slice port budgets). `req_credit` takes 966.6 ps of the top against 850 ps. The link inputs (`link_req_credit`, `link_rsp_data`, `link_rsp_valid`) take up to 575.8 ps and the link outputs (`link_req_data`, `link_req_valid`) up to 474.2 ps against 440 ps. `merge_event`, `busy`, `rsp_data`, `reset_done`, `scan_in` and the link inputs are short of the 0 ps minimum by up to 29.1 ps, and in shift `scan_in`, `scan_out` and the five link groups take up to 2,339.4 ps against 2,000 ps. The project's own flat timing across both levels still fails: the slice's timing view, by which sign-off times the top, reads better than flat timing by up to 107.8 ps, and flat timing finds hold misses of up to 4.6 ps (functional) and 11.6 ps (shift) at the fast corner on link and scan inputs into the slices. From commit a09a6a6 the flow writes the slice's timing views with derated checks over input slew, so that sign-off sees those misses; the top has not yet been rebuilt and signed off on the new views. Release 1.0 has not been made. The picture above is the routed top of that sign-off (`make pictures`; `runs/top_clock.png` shows its clock wires with the hub's units in colour).
 
-The RTL was frozen at commit c7e9a91, and from there on every RTL change needs a reason from a report, a design review finding or a failing test. One change has been made since, for a setup miss of the routed top: the host response ports take ready into a register with a skid entry (commit 0b94ce2, run record Workload bound, host response ready and mutant review). The open items stand with their figures in `signoff/pending`, and the way to the present floorplans is told in the run records under runs/.
+The RTL was frozen at commit c7e9a91, and from there on every RTL change needs a reason from a report, a design review finding or a failing test. Two changes have been made since. For a setup miss of the routed top, the host response ports take ready into a register with a skid entry (commit 0b94ce2, run record Workload bound, host response ready and mutant review). For an AXI4-Lite transfer lost when `rst_n` is asserted during its handshake, the slave takes core ready through a two-flop synchronizer on `axi_clk` (commit 1454e9a, run record AXI4-Lite handshake under the core reset, and other traffic). The open items stand with their figures in `signoff/pending`, and the way to the present floorplans is told in the run records under runs/.
 
 ## Targets and results
 
@@ -14,12 +14,13 @@ Each row names the run that gave its figure and the commit of the files that run
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| requests accepted per cycle, workload | 4.00 | 4.000 at each of seeds 1 to 20, and with one slice held at the admissible bound at seeds 1 to 4 | `make workload-seeds` | 99c356f |
-| requests per cycle, uniformly hashed | reported | 3.93 | top bench, `test=random`, in the top's sign-off | 67074ce |
+| requests accepted per cycle, workload generator's traffic (no word used again while its entry is in flight, every set, vault queue and cube-tag pool below full, at most two of a cycle's four requests to one slice) | 4.00 | 4.000 at each of seeds 1 to 20, and with one slice held at the admissible bound at seeds 1 to 4 | `make workload-seeds` | 99c356f |
+| requests accepted per cycle, uniformly hashed | 4.00 | not met: 3.93 | top bench, `test=random`, in `signoff run --only bench` | c50accd |
+| requests accepted per cycle, words used again while in flight | 4.00 | not met: 4.000 at 17 of seeds 1 to 20, and 3.972, 3.973 and 3.938 at seeds 7, 10 and 17 | `tb/top/workload_seeds.sh --seeds 1-20 -- +workload_mixed` | c50accd |
 | same-address merges per cycle | 1.00 | 1.00 | top bench, `test=merge`, in the top's sign-off | 67074ce |
 | host port to cube link, no contention | at most 10 cycles | 10 cycles, every pair | top bench, `test=idle`, in the top's sign-off | 67074ce |
-| line and branch coverage | 90% each | slice 100% and 100%, top 99.8% and 99.3% | `make ci`, and the sign-off runs at both levels | 99c356f |
-| mutants caught (sign-off's draw) | 26 of 30, and 14 of 20 in control logic | slice 28 of 30 and 20 of 20 (survivors 17 and 23 are equivalent), top 30 of 30 and 19 of 20 (survivor 104, the lost reset of slice 2's issue decision, seen only in link request data while valid is low, which the interface does not define) | `make ci` (sign-off mutants at both levels) | 99c356f |
+| line and branch coverage | 90% each | slice 100% and 100%, top 99.8% and 99.3% | `make ci`, and the sign-off runs at both levels | slice 99c356f, top c50accd |
+| mutants caught (sign-off's draw) | 26 of 30, and 14 of 20 in control logic | slice 28 of 30 and 20 of 20 (survivors 17 and 23 are equivalent), top 30 of 30 and 19 of 20 (survivor 104, the lost reset of slice 2's issue decision, seen only in link request data while valid is low, which the interface does not define) | `make ci` (sign-off mutants at both levels) | slice 99c356f, top c50accd |
 | ordering at a takeover (DR-25) | no request passes an older one to its word | passes, three rounds | slice bench, `test=parked_takeover` | 99c356f |
 | control outputs known after reset | no X or Z | 21 outputs known for 288 cycles | `make four-state` (in `make ci`) | 99c356f |
 | slice outline | 1.5:1 at 53% | 143.424 x 95.040 um = 13,631.0 um2 at 52.9% (floorplan) | `make slice-place` | 98826fb |
@@ -38,18 +39,22 @@ Each row names the run that gave its figure and the commit of the files that run
 | static IR drop | 2% (0.4% slice, 1.6% top) | slice 0.39971% VDD and 0.37286% VSS at `u_issue.tag_sram0`; top 0.74471% VDD and 0.67086% VSS, 1.14% on VDD for both levels together (estimates) | `signoff run` at each level | 98826fb, 67074ce |
 | design power, workload | reported | 405.5 mW at the typical corner, each slice at the 48.84 mW of its own run (an estimate, on the SRAMs' typical views) | `signoff run signoff/baltrum_top.toml --record` | 67074ce |
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS on floorplan D: setup +1.1 ps and hold +4.3 ps, no slew miss, port skew 14.9 ps, 0 route and DRC violations; the IR drop passes by 0.0003 points | `signoff run signoff/baltrum_slice.toml --record` | 98826fb |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass; setup +16.0 ps and hold +3.6 ps, no slew miss, clock skew 79.8 ps and port skew 39.2 ps, 0 route violations (563,906 um of wire), 0 judged DRC markers on 286 of 1,428 windows, LVS and levels pass | `signoff run signoff/baltrum_top.toml --record` | 67074ce |
+| slice port budgets | kept by the routed top | not met on the routed top of the flow of commit 67074ce: `req_credit` 966.6 ps against 850 ps; link inputs 575.8 ps against 440 ps and -12.3 ps against 0 ps; link outputs 474.2 ps against 440 ps; `merge_event`, `busy`, `rsp_data`, `reset_done` and `scan_in` down to -29.1 ps against 0 ps; in shift `scan_in`, `scan_out` and the link groups up to 2,339.4 ps against 2,000 ps | `make port-budgets` | 67074ce |
+| top sign-off | SIGNOFF PASS | on the RTL before commit 1454e9a, SIGNOFF PASS: 29 checks pass; setup +16.0 ps and hold +3.6 ps, no slew miss, clock skew 79.8 ps and port skew 39.2 ps, 0 route violations (563,906 um of wire), 0 judged DRC markers on 286 of 1,428 windows, LVS and levels pass | `signoff run signoff/baltrum_top.toml --record` | 67074ce |
 
 The design holds 386,794 standard cells after routing: eight slices of 44,755 and the top's 28,754 (`make slvt-share` on the final netlists). That is 1.73 times the requirement's estimate of about 224,000 placed cells. Most of the excess is in the slice, which synthesizes to 39,090 cells against the plan's 24,000, because the in-flight table and the vault queues carry the state that the ordering rules need (the specification derives the size from its units). Placement, the clock tree, routing and the ECO rounds add 5,665 cells a slice, most of them 3,534 hold buffers and 1,514 clock-tree cells (the specification, section Cells from synthesis to routing). `REPLAY_DEPTH` stays at 8 because smaller depths lower the uniformly hashed rate (run record Slice first synthesis and replay depth).
 
 ## Closed and open
 
-Met: function, coverage and mutants at both levels, the workload rate and the four-state simulation (`make ci`); sign-off of both levels with every check passing; and, on the final netlists and databases, the clock arrivals, hold-buffer area, SLVT share, scan shift and idle power.
+Met: function, coverage and mutants at both levels, the workload rate on the generator's traffic and the four-state simulation (`make ci`); sign-off of both levels with every check passing, the top on the RTL before commit 1454e9a; and, on the final netlists and databases, the clock arrivals, hold-buffer area, SLVT share, scan shift and idle power.
 
 Open:
 
+- The AXI4-Lite change of commit 1454e9a has not been laid out. The top is to be built again from synthesis on the slice's final views, signed off, and judged by the project's own checks. The slice's RTL is unchanged by it.
+- Slice port budgets (`signoff/pending`, row slice_port_budgets). The routed top takes the port groups listed above outside the slice's budgets, and neither the slice's constraints nor the top has been changed to close them.
+- Four requests a cycle (`signoff/pending`, row requests_per_cycle). Only the workload generator's traffic reaches it. Uniformly hashed addresses give 3.93, and words used again while in flight fall below 4.00 at 3 of 20 seeds.
 - Flat timing (`signoff/pending`, row flat_timing). The slice's timing view that the signed-off top was built on carried no on-chip variation derate, was written with an ideal clock port, and its single-value checks missed large input slews, so sign-off, which times the top by that view, does not see the hold misses that flat timing finds at the link and scan inputs of the slices. From commit a09a6a6 the flow writes the views with setup and hold tables over input slew measured with the slice's derates, the top's clock slew at the slice clock pin, no input driver and a 320 ps slew limit on every input, and the top's constraints derate the views' clock-to-output arcs; a trial of these views brought every comparison with flat timing within 6 ps on the same layout (run record Top sign-off on the signed-off slice). The top has not yet been rebuilt and signed off on them, so the sign-off figures above are those of the flow of commit 67074ce.
-- Release 1.0. `make signoff` from a fresh clone has not run end to end. One such run, from a clone of commit 89d42b1, rebuilt the slice through its global route with every database identical to the signed-off slice's, and its detailed route was then killed when the machine ran out of memory (run record Top sign-off on the signed-off slice). A second, from a fresh clone of commit afbc1c7, has rebuilt the slice to its final database and views, identical to the present build's but for about 0.001 ps in a few view check values, and the top through its clock tree, identical as well; it has not ended (run record Top rebuilt on the derated slice views). The hand-off views are built by `make handoff` from the final databases.
+- Release 1.0. `make signoff` from a fresh clone has not run end to end. One such run, from a clone of commit 89d42b1, rebuilt the slice through its global route with every database identical to the signed-off slice's, and its detailed route was then killed when the machine ran out of memory (run record Top sign-off on the signed-off slice). A second, from a fresh clone of commit afbc1c7, rebuilt the slice to its final database and views, identical to the build of that time but for about 0.001 ps in a few view check values, and the top through its clock tree, identical as well (run record Top rebuilt on the derated slice views). Its build folder was not kept, so it cannot be resumed, and a release now needs the top built on the RTL of commit 1454e9a. The hand-off views are built by `make handoff` from the final databases.
 
 ## Hand-off views
 
@@ -89,7 +94,7 @@ The flow needs OpenROAD, OpenSTA, Yosys (with read_slang), Verilator, Icarus Ver
 | `make slice-place`, `make top-place` | a level through placement, each stage saved and rerun only when its inputs change |
 | `make slice-cts`, `make slice-global-route`, `make slice-route`, `make slice-eco`, `make slice-final` | the slice's clock tree, global route with repair on the routes, detailed route, the ECO on the extracted routes in three stages (5_3_eco: setup, hold and slew repair, with the nets of the added and moved cells routed again, resumed in a new OpenROAD session after a DRT-1231 stop; 5_4_eco: the slew misses that repair_design's estimate does not see, taken from the extracted timing; 5_5_vt: Vt swaps of the same footprint for the last setup misses, with no routing; run records Slice ECO on floorplan D and Slice sign-off on floorplan D), and fill, extraction and GDS |
 | `make top-cts`, `make top-global-route`, `make top-route`, `make top-eco`, `make top-final` | the same stages of the top, with the same three ECO stages (5_3_eco, 5_4_eco, 5_5_vt); its GDS holds the slices' GDS |
-| `make slice-views` | the slice's Liberty views for the top, one corner a session, and its abstract with the supply pins in 5.4 um pieces, all from the final database |
+| `make slice-views` | the slice's Liberty views for the top, one corner a session at one thread (the only count at which they repeat exactly), and its abstract with the supply pins in 5.4 um pieces, all from the final database |
 | `make handoff` | the hand-off views of both levels in `build/handoff` from the final databases, and the port-budget and clock-arrival tables of the integration notes (`make port-budgets`, `make clock-arrival-table`) |
 | `make workload-seeds` | the top bench's workload at seeds 1 to 20 and at the admissible bound, one line a seed |
 | `make slice-unit-cells` | the slice's cells by unit, for the specification's size table |
