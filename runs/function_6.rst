@@ -63,4 +63,4 @@ Two sessions of the fast view on one final database had differed in 220 lines at
 Not run
 -------
 
-The mended RTL has not been laid out. The top's synthesis ran (``make top-synth``, 25 s) and ``signoff run signoff/baltrum_top.toml --early build/baltrum_top/1_synth.v`` passed its lock, exceptions, constrained and sdc checks. The build folders of earlier runs were not on the machine of this run: neither the top rebuilt on the derated slice views (through the extraction of its second ECO round) nor the release run of commit afbc1c7 could be resumed. The slice was therefore rebuilt from synthesis in an empty build folder, RESULTS_SLICE. The top's floorplan, placement, clock tree, routing, ECO rounds, sign-off and the project's own checks on the new layout were not run, so the sign-off figures of the README are those of the flow of commit 67074ce, on the RTL before this change.
+The mended RTL has not been laid out. The top's synthesis ran (``make top-synth``, 25 s) and ``signoff run signoff/baltrum_top.toml --early build/baltrum_top/1_synth.v`` passed its lock, exceptions, constrained and sdc checks. The build folders of earlier runs were not on the machine of this run: neither the top rebuilt on the derated slice views (through the extraction of its second ECO round) nor the release run of commit afbc1c7 could be resumed. The slice was therefore rebuilt from synthesis in an empty build folder at eight threads, and was in its detailed route when this record was written (1_synth 56 s, 2_floorplan 17 s, 3_place 341 s, 4_cts 192 s, 5_1_global_route 954 s). The top's floorplan, placement, clock tree, routing, ECO rounds, sign-off and the project's own checks on the new layout were not run, so the sign-off figures of the README are those of the flow of commit 67074ce, on the RTL before this change.
