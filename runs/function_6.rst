@@ -26,7 +26,7 @@ The top bench has a new run, ``reset_handshake``. Its master sees the ready outp
 |                                            | ``reset_both`` fail           |                               |
 +--------------------------------------------+-------------------------------+-------------------------------+
 
-Each new check was seen to fail on a scratch copy of the RTL with one fault: a three-flop and a one-flop synchronizer, one more ``axi_clk`` flop on the release, ready held for two cycles, SLVERR turned into OKAY, and a cut write executed after the release. The bench cannot lengthen the slave's own path, so the opposite case, in which the slave records a transfer that the master did not complete, is covered only by the response count and the SCRATCH check.
+Outside the reset window the bench now also fails a ready that is high at two edges in a row, as Baltrum-AOS interface, Configuration registers, gives each ready for one cycle. A scratch copy whose AWREADY and WREADY stay high while both valids are high failed the ``config`` run on it, and the twelve runs pass on the present RTL. Each new check was seen to fail on a scratch copy of the RTL with one fault: a three-flop and a one-flop synchronizer, one more ``axi_clk`` flop on the release, ready held for two cycles, SLVERR turned into OKAY, and a cut write executed after the release. The bench cannot lengthen the slave's own path, so the opposite case, in which the slave records a transfer that the master did not complete, is covered only by the response count and the SCRATCH check.
 
 ``signoff run signoff/baltrum_top.toml --only lock,design,bench,coverage,mutants`` on commit c50accd passed: bench 16 of 16, coverage 99.8% of lines and 99.3% of branches, mutants 30 of 30 and 19 of 20 in control logic. The draw now holds the synchronizer's first stage stuck at 0, caught by a hang, and survivor 104 is the one listed before. ``make four-state`` and ``make four-state-bad`` pass, the latter still rejecting the lost BVALID reset.
 
@@ -59,6 +59,11 @@ Slice views at one thread
 -------------------------
 
 Two sessions of the fast view on one final database had differed in 220 lines at four threads and in none at one (run record Top rebuilt on the derated slice views). The slice's views and the hand-off's timing views are now written at one thread. A fast view of the placed slice took 74 s that way.
+
+Top placement trial on the new RTL
+----------------------------------
+
+To see that the top's flow takes the new RTL, its floorplan and placement ran in a scratch folder at four threads, on the slice's floorplan abstract and on slow and fast views written from the slice's placed database of this rebuild (views at one thread, the fast one written twice and identical). The floorplan stage swapped 5,277 flops to scan flops and kept the four flops of the two reset synchronizers, and placement stitched the top's chains with 1,730, 1,730, 1,728 and 89 flops, chain 3 being the ``axi_clk`` flops with the new synchronizer. Placement gave 23,339 cells and a setup WNS of +130.8 ps with ideal clocks. These views are not the routed slice's, so the figures show only that the stages run.
 
 Not run
 -------

@@ -990,6 +990,8 @@ module baltrum_tb;
         end else if (axi_ready_was_high) begin
           fail($sformatf("AXI ready still high at axi_clk edge %0d after rst_n fell", axi_core_edges));
         end
+      end else if (checking && ready_high && axi_ready_was_high) begin
+        fail("AXI ready high at two edges in a row");
       end
       axi_ready_was_high = ready_high;
 
