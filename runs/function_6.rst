@@ -65,7 +65,7 @@ Top placement trial on the new RTL
 
 To see that the top's flow takes the new RTL, its floorplan and placement ran in a scratch folder at four threads, on the slice's floorplan abstract and on slow and fast views written from the slice's placed database of this rebuild (views at one thread, the fast one written twice and identical). The floorplan stage swapped 5,277 flops to scan flops and kept the four flops of the two reset synchronizers, and placement stitched the top's chains with 1,730, 1,730, 1,728 and 89 flops, chain 3 being the ``axi_clk`` flops with the new synchronizer. Placement gave 23,339 cells and a setup WNS of +130.8 ps with ideal clocks. These views are not the routed slice's, so the figures show only that the stages run.
 
-Not run
--------
+Layout of the mended RTL
+------------------------
 
-The mended RTL has not been laid out. The top's synthesis ran (``make top-synth``, 25 s) and ``signoff run signoff/baltrum_top.toml --early build/baltrum_top/1_synth.v`` passed its lock, exceptions, constrained and sdc checks. The build folders of earlier runs were not on the machine of this run: neither the top rebuilt on the derated slice views (through the extraction of its second ECO round) nor the release run of commit afbc1c7 could be resumed. The slice was therefore rebuilt from synthesis in an empty build folder at eight threads, and was in its detailed route when this record was written (1_synth 56 s, 2_floorplan 17 s, 3_place 341 s, 4_cts 192 s, 5_1_global_route 954 s). The top's floorplan, placement, clock tree, routing, ECO rounds, sign-off and the project's own checks on the new layout were not run, so the sign-off figures of the README are those of the flow of commit 67074ce, on the RTL before this change.
+The mended RTL has not been laid out. The top's synthesis ran (``make top-synth``, 25 s) and ``signoff run signoff/baltrum_top.toml --early build/baltrum_top/1_synth.v`` passed its lock, exceptions, constrained and sdc checks. The build folders of earlier runs were not on the machine of this run: neither the top rebuilt on the derated slice views (through the extraction of its second ECO round) nor the release run of commit afbc1c7 could be resumed. The slice was therefore rebuilt from synthesis in an empty build folder at eight threads (1_synth 56 s, 2_floorplan 17 s, 3_place 341 s, 4_cts 192 s, 5_1_global_route 954 s, 5_route 7,700 s). Its detailed route repeated the signed-off slice's pass by pass, from 18,783 violations after the first pass to none after the eleventh (run record Slice route with the clock ribs), with 334,002 um of wire. The ECO rounds and final stages followed (5_3_eco 3,861 s with one DRT-1231 stop and a second attempt, 5_4_eco 2,356 s, 5_5_vt 85 s, 6_final 32 s, 6_gds 12 s), and the final database came out identical (sha1 3f8ba4bb9258) to the signed-off slice's, which the hand-off's port-budget table names. ``signoff run signoff/baltrum_slice.toml --record`` on it gave SIGNOFF PASS (28 checks, setup +1.1 ps, hold +4.3 ps, 334,140 um of wire, 48.842 mW), with every figure of ``runs/signoff.csv`` unchanged. Its views, now at one thread, took 90 to 98 s each. The top's flow was then started on them: its floorplan (42 s), placement (328 s) and clock tree (219 s, setup +34.4 ps and hold +4.8 ps with 3,158 hold buffers) ran, and its global route was stopped unfinished when this record was committed. The top's routing, ECO rounds, sign-off and the project's own checks on the new layout were not run, so the top's sign-off figures in the README are those of the flow of commit 67074ce, on the RTL before this change.

@@ -38,7 +38,7 @@ Each row names the run that gave its figure and the commit of the files that run
 | idle standard-cell power | at most 15% of workload | 1.95% (2.48 mW idle against 127.2 mW, typical corner; top 10.21%, each slice about 0.84%) | `make idle-power` on the final netlists and parasitics | 67074ce |
 | static IR drop | 2% (0.4% slice, 1.6% top) | slice 0.39971% VDD and 0.37286% VSS at `u_issue.tag_sram0`; top 0.74471% VDD and 0.67086% VSS, 1.14% on VDD for both levels together (estimates) | `signoff run` at each level | 98826fb, 67074ce |
 | design power, workload | reported | 405.5 mW at the typical corner, each slice at the 48.84 mW of its own run (an estimate, on the SRAMs' typical views) | `signoff run signoff/baltrum_top.toml --record` | 67074ce |
-| slice sign-off | SIGNOFF PASS | SIGNOFF PASS on floorplan D: setup +1.1 ps and hold +4.3 ps, no slew miss, port skew 14.9 ps, 0 route and DRC violations; the IR drop passes by 0.0003 points | `signoff run signoff/baltrum_slice.toml --record` | 98826fb |
+| slice sign-off | SIGNOFF PASS | SIGNOFF PASS on floorplan D: setup +1.1 ps and hold +4.3 ps, no slew miss, port skew 14.9 ps, 0 route and DRC violations; the IR drop passes by 0.0003 points | `signoff run signoff/baltrum_slice.toml --record`, again on the same database rebuilt from commit 2404ac0 on another machine (sha1 identical, every recorded figure unchanged) | 98826fb, 2404ac0 |
 | slice port budgets | kept by the routed top | not met on the routed top of the flow of commit 67074ce: `req_credit` 966.6 ps against 850 ps; link inputs 575.8 ps against 440 ps and -12.3 ps against 0 ps; link outputs 474.2 ps against 440 ps; `merge_event`, `busy`, `rsp_data`, `reset_done` and `scan_in` down to -29.1 ps against 0 ps; in shift `scan_in`, `scan_out` and the link groups up to 2,339.4 ps against 2,000 ps | `make port-budgets` | 67074ce |
 | top sign-off | SIGNOFF PASS | on the RTL before commit 1454e9a, SIGNOFF PASS: 29 checks pass; setup +16.0 ps and hold +3.6 ps, no slew miss, clock skew 79.8 ps and port skew 39.2 ps, 0 route violations (563,906 um of wire), 0 judged DRC markers on 286 of 1,428 windows, LVS and levels pass | `signoff run signoff/baltrum_top.toml --record` | 67074ce |
 
