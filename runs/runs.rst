@@ -284,6 +284,9 @@ Each row is one run of a flow stage on the committed RTL of its time. Timing is 
 | --only                  | first part     |          |           |           |          |     |                     |
 | timing,layout,logic     |                |          |           |           |          |     |                     |
 +-------------------------+----------------+----------+-----------+-----------+----------+-----+---------------------+
+| same run, signoff run   | SIGNOFF PASS,  | +5.5     |           | +5.0      |          | 0   | 4,414.9             |
+| --record                | 29 checks      |          |           |           |          |     |                     |
++-------------------------+----------------+----------+-----------+-----------+----------+-----+---------------------+
 
 Cell counts are in parentheses. The top's figures leave out the slices, which are timed through the slice's Liberty view, written from its placed database up to top placement and from its clock-tree database after it. Hold is before hold repair at placement and after it from the clock tree on. Overflow is a global-route figure. The slice's first global route was stopped before it printed one. At global route the slice's figures are before and after the repair on the routes, and at the ECO they are on extracted parasitics, before and after the Vt swaps. The top's setup figures leave ``scan_en`` free, as the flow does, and its worst path starts there.
 
@@ -321,4 +324,4 @@ Records:
 - AXI4-Lite handshake under the core reset, and other traffic
 - Top laid out on the mended AXI4-Lite RTL
 
-Pictures: ``slice_place.png``, ``top_place.png``, ``slice_route.png``, ``top_route.png`` and ``top_clock.png`` (``make pictures``); the two top pictures after routing are of the final database of the record Top sign-off on the signed-off slice.
+Pictures: ``slice_place.png``, ``top_place.png``, ``slice_route.png``, ``top_route.png`` and ``top_clock.png`` (``make pictures``); the three top pictures are of the record Top laid out on the mended AXI4-Lite RTL, at placement and on its final database.

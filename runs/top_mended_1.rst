@@ -2,7 +2,7 @@
 Top laid out on the mended AXI4-Lite RTL
 =========================================
 
-This run lays out the top on the RTL of commit 1454e9a, in which the AXI4-Lite slave takes core ready through a two-flop synchronizer on ``axi_clk`` (record AXI4-Lite handshake under the core reset, and other traffic). It is the first top built to the end on the slice views with derated checks over input slew (commit a09a6a6, record Top rebuilt on the derated slice views) and on the slice rebuilt from committed files, whose final database is identical to the signed-off slice's (record Slice sign-off on floorplan D). ``make top-final`` ran at eight threads; the first ECO round reads the constraints after the extracted parasitics from commit e1f88f8. Synthesis and placement ran from commit c50accd and were not redone, since none of their inputs changed after it. Wall times are from ``build/stage_times.txt``.
+This run lays out the top on the RTL of commit 1454e9a, in which the AXI4-Lite slave takes core ready through a two-flop synchronizer on ``axi_clk`` (record AXI4-Lite handshake under the core reset, and other traffic). It is the first top built to the end on the slice views with derated checks over input slew (commit a09a6a6, record Top rebuilt on the derated slice views) and on the slice rebuilt from committed files, whose final database is identical to the signed-off slice's (record Slice sign-off on floorplan D). ``make top-final`` ran at eight threads; the first ECO round reads the constraints after the extracted parasitics from commit e1f88f8. Synthesis and placement ran from commit c50accd and were not redone, since none of their inputs changed after it. Wall times are from ``build/stage_times.txt``. The last sections give its sign-off, flat timing, idle power and hand-off.
 
 Placement to detailed route
 ---------------------------
@@ -112,7 +112,35 @@ Sign-off, first part
 
 ``signoff run signoff/baltrum_top.toml --only timing,layout,logic`` at eight jobs, with an output folder of its own, on the final database: SIGNOFF PARTIAL (not signed off), 19 checks passed and none failed in 618 s; frozen and antenna were not applicable, and lock, design, bench, coverage, mutants, gatesim, drc, lvs, rebuilt, levels, goals, faults and record were not run. Its figures: setup +5.5 ps at the slow corner and hold +4.95 ps at the fast corner in both modes, clock skew 52.7 ps and port skew 31.1 ps, 0 router violations, 556,645 um of wire and 368,698 vias, 28,191 placed top cells (4,414.9 um2), static drop 0.603%, and 405.3 mW of design power at the typical corner (an estimate, on the SRAMs' typical views and each slice at the 48.84 mW of its own run).
 
+Sign-off
+--------
+
+``signoff run signoff/baltrum_top.toml --out build/signoff/baltrum_top -j 8 --record`` on the final database, from commit a7ad919 (whose flow, constraints and RTL are those of e1f88f8): SIGNOFF PASS, 29 checks passed in 2,069 s; frozen, antenna, rebuilt, faults and record were not applicable. The slice's own report of its sign-off (record Slice sign-off on floorplan D) was read by the levels check. Its figures:
+
+- slack at the slice views: setup +5.5 ps at the slow corner (``host3_req_data[96]`` into ``u_host_port3``), hold +4.95 ps at the fast corner (a response-buffer scan input), the same in shift;
+- clocks: 5,289 clock pins, skew 52.7 ps, port skew 31.1 ps (``clk``, slow corner) and 13.4 ps (``axi_clk``), clock slew 29.1 ps at the typical corner, mean register clock 476.8 ps at the slow and 303.2 ps at the fast corner;
+- electrical: no pin over a slew or capacitance limit, worst slew 318.6 ps against 320 ps;
+- routing: 0 violations, 0 opens and shorts, 556,645 um of wire and 368,698 vias; 28,191 placed top cells, 4,414.9 um2; 16,301 synthesized cells and 5,281 registers;
+- drc: 0 judged markers, on 286 of the die's 1,428 windows that the deck drew; lvs: 0 opens and shorts of 30,890 nets, 0 ports without their label;
+- ir: 0.60314% on VDD and 0.59371% on VSS, both at clock buffers of the hub's first band (estimates);
+- power: 405.3 mW at the typical corner on the ``workload`` run, 14.6 mW of it in the top's own cells and each slice at the 48.84 mW of its own run (an estimate, on the SRAMs' typical views);
+- function: bench 16 of 16, coverage 99.76% of lines and 99.34% of branches, mutants 30 of 30 and 19 of 20 in control logic (survivor 104 as before), gate-level simulation of the synthesized and the final netlists passes every test at four seeds.
+
+Flat timing and idle power on the signed-off databases
+------------------------------------------------------
+
+``make flat-timing`` on the same final netlists and parasitics: 0 of 68 checks failed, the same figures as the run above: flat WNS setup +1.1 ps at the slow corner, hold +5.2 ps (functional) and +4.3 ps (shift) at the fast corner; every comparison through the slice views within 6 ps, at most 1.9 ps better than flat; the closest crossing hold into the slices from ports at the fast corner, +6.6 ps (slice 4). With this, the pending row flat_timing is removed.
+
+``make idle-power`` (compile at five jobs): 1.94% of the workload, 2.47 mW idle against 127.0 mW at the typical corner; the top's own cells 10.28% (1.52 against 14.83 mW), each slice 0.83 to 0.85%; 99.1% of leaf pins annotated in both runs. The gate-level bench took 1,437 s to build in Verilator and the whole check 1,762 s.
+
+Hand-off
+--------
+
+``make handoff`` wrote the views of both levels to ``build/handoff`` (manifest at commit a7ad919) and the two generated tables of the integration notes. The clock-arrival table reads 478.5 to 550.8 ps at the slow corner (72.3 ps of skew, the host port 0 entries to the map SRAMs' read clock of slice 2) and 299.5 to 369.1 ps at the fast corner (69.6 ps). The port-budget table still finds the groups of the pending row slice_port_budgets outside their budgets: ``req_credit`` 980.3 ps and ``req_data`` 896.4 ps at the slow corner against 850 and 800 ps, the link inputs up to 659.2 ps and the link outputs up to 468.1 ps against 440 ps, and ``rsp_data``, ``reset_done``, ``merge_event`` and ``busy`` down to -38.4 ps against the 0 ps minimum. ``scan_in`` in the functional mode, short by 24.4 ps on the top of commit 67074ce, now meets its minimum (+2.2 ps at the fast corner).
+
+``make pictures`` redrew ``top_place.png``, ``top_route.png`` and ``top_clock.png`` from this layout; the slice pictures came out pixel for pixel as before.
+
 Open
 ----
 
-The whole sign-off run with ``--record`` (with drc, lvs, the function group and the project group), ``make idle-power`` and ``make handoff`` on this final database are still to run, and the README, integration notes, specification and ``signoff/pending`` still give the figures of the top of commit 67074ce.
+The rows slice_port_budgets and requests_per_cycle of ``signoff/pending`` stay open, so ``signoff run --release`` cannot pass yet. Row flat_timing is closed by this top.
