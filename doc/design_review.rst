@@ -79,30 +79,28 @@ First review
 |        |          | top's cell area.                             |                                          | ps at TT, passes) and make     |
 |        |          |                                              |                                          | hold-area (4.10%, passes);     |
 |        |          |                                              |                                          | top: sign-off clocks check     |
-|        |          |                                              |                                          | (record Top sign-off on the    |
-|        |          |                                              |                                          | signed-off slice: skew 79.8    |
-|        |          |                                              |                                          | ps, port skew 39.2 ps, clock   |
-|        |          |                                              |                                          | slew 28.7 ps, passes), make    |
-|        |          |                                              |                                          | clock-arrivals on both final   |
-|        |          |                                              |                                          | netlists (553.9 ps at SS, skew |
-|        |          |                                              |                                          | 92.1 ps at SS and 85.5 ps at   |
-|        |          |                                              |                                          | FF, passes) and make hold-area |
-|        |          |                                              |                                          | (top 8.76%, whole design       |
-|        |          |                                              |                                          | 4.48%, passes)                 |
+|        |          |                                              |                                          | (record Top laid out on the    |
+|        |          |                                              |                                          | mended AXI4-Lite RTL: skew     |
+|        |          |                                              |                                          | 52.7 ps, port skew 31.1 ps,    |
+|        |          |                                              |                                          | clock slew 29.1 ps, passes),   |
+|        |          |                                              |                                          | make clock-arrivals on both    |
+|        |          |                                              |                                          | final netlists (550.8 ps at    |
+|        |          |                                              |                                          | SS, skew 72.3 ps at SS and     |
+|        |          |                                              |                                          | 69.6 ps at FF, passes) and     |
+|        |          |                                              |                                          | make hold-area (top 7.28%,     |
+|        |          |                                              |                                          | whole design 4.36%, passes)    |
 +--------+----------+----------------------------------------------+------------------------------------------+--------------------------------+
 | DR-11  | medium   | The unit tables summed to exactly 26,000 and | Unit tables count synthesized cells      | make slice-synth (39,090 cells |
 |        |          | 16,000 synthesized cells, but the            | (24,000 slice, 18,000 top) with about 8% | synthesized) and the record    |
 |        |          | requirement counts placed cells, which add   | for placed buffers. REPLAY_DEPTH is set  | Slice sign-off on floorplan D  |
 |        |          | about 1,600 hold, 250 clock and many spine   | from the first scan-inserted synthesis.  | (44,755 routed, 14.5% more,    |
 |        |          | repeater cells.                              |                                          | against the 8% allowed); top:  |
-|        |          |                                              |                                          | 16,304 cells synthesized       |
-|        |          |                                              |                                          | (record Top flow trial on the  |
-|        |          |                                              |                                          | routed slice's views) and      |
-|        |          |                                              |                                          | 27,975 after its detailed      |
-|        |          |                                              |                                          | route on the signed-off        |
-|        |          |                                              |                                          | slice's views (runs table,     |
-|        |          |                                              |                                          | record Top route on the        |
-|        |          |                                              |                                          | signed-off slice)              |
+|        |          |                                              |                                          | 16,309 cells synthesized and   |
+|        |          |                                              |                                          | 28,191 in its final database   |
+|        |          |                                              |                                          | on the signed-off slice's      |
+|        |          |                                              |                                          | views (runs table, record Top  |
+|        |          |                                              |                                          | laid out on the mended         |
+|        |          |                                              |                                          | AXI4-Lite RTL)                 |
 +--------+----------+----------------------------------------------+------------------------------------------+--------------------------------+
 | DR-12  | medium   | SRAM power alone is about 1.3 W/mm2 over a   | Bumps on a 35 um grid for each rail,     | sign-off ir check at both      |
 |        |          | slice. With 50 um bumps and one source point | sign-off sources are the strap area      | levels: slice 0.39971% VDD and |
@@ -112,16 +110,16 @@ First review
 |        |          |                                              |                                          | on the grid redesigned in the  |
 |        |          |                                              |                                          | record Slice floorplan from    |
 |        |          |                                              |                                          | its flow); top 4.96% and 5.19% |
-|        |          |                                              |                                          | on the first grid that sign-   |
-|        |          |                                              |                                          | off measured (record Top sign- |
-|        |          |                                              |                                          | off on the frozen RTL), then   |
-|        |          |                                              |                                          | 0.74471% VDD and 0.67086% VSS  |
-|        |          |                                              |                                          | on the redesigned grid (record |
-|        |          |                                              |                                          | Top sign-off on the signed-off |
-|        |          |                                              |                                          | slice), 1.14% on VDD across    |
-|        |          |                                              |                                          | both levels; all estimates on  |
-|        |          |                                              |                                          | the SRAMs' typical views,      |
-|        |          |                                              |                                          | passes                         |
+|        |          |                                              |                                          | on the first grid that         |
+|        |          |                                              |                                          | sign-off measured (record Top  |
+|        |          |                                              |                                          | sign-off on the frozen RTL),   |
+|        |          |                                              |                                          | then 0.60314% VDD and 0.59371% |
+|        |          |                                              |                                          | VSS on the redesigned grid     |
+|        |          |                                              |                                          | (record Top laid out on the    |
+|        |          |                                              |                                          | mended AXI4-Lite RTL), 1.00%   |
+|        |          |                                              |                                          | on VDD across both levels; all |
+|        |          |                                              |                                          | estimates on the SRAMs'        |
+|        |          |                                              |                                          | typical views, passes          |
 +--------+----------+----------------------------------------------+------------------------------------------+--------------------------------+
 | DR-13  | medium   | With one request lane per slice, uniformly   | Each slice takes two requests a cycle.   | top runs workload (4.00        |
 |        |          | hashed traffic from four ports stalls on     | The workload's traffic is stated, and    | requests per cycle) and random |

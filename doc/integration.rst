@@ -9,9 +9,9 @@ Sign-off state
 
 ``baltrum_slice`` is signed off. ``signoff run`` gives SIGNOFF PASS on floorplan D, and the slice's figures in these notes are final (run record Slice sign-off on floorplan D).
 
-``baltrum_top`` is signed off on the slice's views. Built on the signed-off slice, it routes with no violation after each of its ECO rounds, and ``signoff run`` gives SIGNOFF PASS with every check passing: setup +16.0 ps and hold +3.6 ps at the slice views, no pin over a slew limit, 79.8 ps of clock skew and 39.2 ps of port skew, a mean register clock of 469.3 ps at the slow corner and 303.0 ps at the fast one, and no route, DRC or LVS violation (run record Top sign-off on the signed-off slice).
+``baltrum_top`` is signed off on the slice's views. Built on the signed-off slice, it routes with no violation after each of its ECO rounds, and ``signoff run`` gives SIGNOFF PASS with every check passing: setup +5.5 ps and hold +4.95 ps at the slice views, no pin over a slew limit, 52.7 ps of clock skew and 31.1 ps of port skew, a mean register clock of 476.8 ps at the slow corner and 303.2 ps at the fast one, and no route, DRC or LVS violation (run record Top laid out on the mended AXI4-Lite RTL).
 
-Flat timing of both final netlists with their parasitics (``make flat-timing``) does not pass. It finds hold misses at the fast corner of up to 4.6 ps in the functional mode (33 endpoints) and 11.6 ps in shift (276), at the link response data, link credit and ``scan_in`` inputs of the slices, which sign-off does not see, since the slice's timing view that this top was built on carried no on-chip variation derate and ignored the slew at its input pins. The flow now writes the views with derated checks over input slew (section Hand-off views, from commit a09a6a6); the top has not yet been rebuilt and signed off on them, so these misses are open, with their figures in the project's pending list. In shift, 262 of the 276 were link data at the D pins of slice scan flops, which the scan mux does not pass while ``scan_en`` is high; flat timing now turns off each scan flop's D or SI checks where the mode's case analysis deselects that input, as the cell's Liberty conditions say (from commit b91423c). The clock arrivals, hold-buffer area, SLVT share, scan shift and idle power of the final netlists pass.
+Flat timing of both final netlists with their parasitics (``make flat-timing``) passes: setup +1.1 ps at the slow corner, and hold +5.2 ps in the functional mode and +4.3 ps in shift at the fast corner. The top timed through the slice's views reads within 6 ps of flat timing in every comparison, so the views that sign-off times the top by stand for the slice there (section Hand-off views). Flat timing turns off each scan flop's D or SI checks where the mode's case analysis deselects that input, as the cell's Liberty conditions say. The clock arrivals, hold-buffer area, SLVT share, scan shift and idle power of the final netlists pass.
 
 Pins
 ====
@@ -59,7 +59,7 @@ Clock-arrival table
 
 Arrivals are measured on flat timing of both final netlists with their extracted parasitics (``make clock-arrival-table``), in the functional mode at the slow and fast corners with 5% OCV. A group's minimum and maximum are the late arrivals from the ``clk`` or ``axi_clk`` pin of ``baltrum_top`` at its first and last sink, and its skew is their difference. The clock port row of a slice gives the arrival at the first loads of ``clk`` inside that slice. SRAM clock pins are counted by class (``rclk`` and ``wclk`` of the two macros of each class), and top-level flops by their unit in the hub and spine.
 
-The table was written from the final databases of both levels named in its first line, those of run record Top sign-off on the signed-off slice. The latest sinks are the read clocks of the map SRAMs, at 553.9 ps at the slow corner, and the earliest the host port entries, so the skew of 92.1 ps at the slow corner and 85.5 ps at the fast corner lies between the hub and the SRAMs of the slices.
+The table was written from the final databases of both levels named in its first line, those of run record Top laid out on the mended AXI4-Lite RTL. The latest sinks are the read clocks of the map SRAMs, at 550.8 ps at the slow corner, and the earliest the host port entries, at 478.5 ps, so the skew of 72.3 ps at the slow corner and 69.6 ps at the fast corner lies between the hub and the SRAMs of the slices.
 
 .. include:: generated/clock_arrivals.rst
 
@@ -115,19 +115,19 @@ The tables are written by ``make port-budgets``. The first two come from the sli
 
 A figure outside its budget means that the slice's own sign-off, which assumed the budget, does not cover that crossing, and the slice's constraints have not been changed to match the routed top. Flat timing across both levels (``make flat-timing``) is what judges those paths. On the final databases named in the table's first line, these groups fall outside their budgets, and ``signoff/pending`` holds them as a miss (row slice_port_budgets):
 
-==========================================================  =====  ======================================  ========
-port groups                                                 mode   routed top, worst                       budget
-==========================================================  =====  ======================================  ========
-``req_credit``                                              func   966.6 ps at SS (``u_slice6``)           850 ps
-``link_req_credit``, ``link_rsp_data``, ``link_rsp_valid``  func   575.8, 569.9 and 567.9 ps at SS         440 ps
-``link_req_credit``, ``link_rsp_data``, ``link_rsp_valid``  func   -12.3, -12.2 and -10.2 ps at FF         0 ps min
-``link_req_data``, ``link_req_valid``                       func   466.2 ps at FF and 474.2 ps at SS       440 ps
-``merge_event``, ``busy``, ``rsp_data``, ``reset_done``     func   -29.1, -26.2, -20.8 and -10.5 ps at SS  0 ps min
-``scan_in``                                                 func   -24.4 ps at FF                          0 ps min
-``scan_in``, ``scan_out``                                   shift  2,304.8 and 2,339.4 ps at SS            2,000 ps
-all five link groups                                        shift  2,034.5 to 2,124.4 ps at SS             2,000 ps
-link inputs, ``scan_in``                                    shift  -18.8 and -30.9 ps at FF                0 ps min
-==========================================================  =====  ======================================  ========
+=========================================================== ===== ======================================= ========
+port groups                                                 mode  routed top, worst                       budget
+=========================================================== ===== ======================================= ========
+``req_credit``                                              func  980.3 ps at SS (``u_slice5``)           850 ps
+``req_data``                                                func  896.4 ps at SS (``u_slice5``)           800 ps
+``link_req_credit``, ``link_rsp_data``, ``link_rsp_valid``  func  653.9, 659.2 and 578.5 ps at SS         440 ps
+``link_req_credit``, ``link_rsp_data``, ``link_rsp_valid``  func  -6.5, -8.3 and -6.9 ps at FF            0 ps min
+``link_req_data``, ``link_req_valid``                       func  463.2 and 468.1 ps at FF                440 ps
+``rsp_data``, ``reset_done``, ``merge_event``, ``busy``     func  -38.4, -33.1, -26.9 and -25.9 ps at SS  0 ps min
+``scan_in``, ``scan_out``                                   shift 2,312.7 and 2,316.9 ps at SS            2,000 ps
+all five link groups                                        shift 2,019.2 to 2,212.6 ps at SS             2,000 ps
+link inputs                                                 shift -7.9 to -9.7 ps at FF                   0 ps min
+=========================================================== ===== ======================================= ========
 
 The link budgets are the specification's 440 ps at the block's pins, applied at the slice's pins as well, so nothing is left for the edge strip and for the difference between the two levels' mean clock arrivals. In shift the top gives its own scan pins the whole 2 ns and the wire to the slice comes on top.
 
@@ -143,12 +143,12 @@ level                       power, typical corner    static IR drop             
 =========================== ======================== ================================== ======================================
 ``baltrum_slice``, each     48.84 mW (estimate)      0.39971% VDD, 0.37286% VSS         Slice sign-off on floorplan D
                                                      (estimates), against 0.4%
-``baltrum_top``, whole      405.5 mW (estimate), of  0.74471% VDD, 0.67086% VSS         Top sign-off on the signed-off slice
-block                       which 14.8 mW in the     (estimates), against 1.6%
+``baltrum_top``, whole      405.3 mW (estimate), of  0.60314% VDD, 0.59371% VSS         Top laid out on the mended AXI4-Lite
+block                       which 14.6 mW in the     (estimates), against 1.6%          RTL
                             top's own cells
 =========================== ======================== ================================== ======================================
 
-The slice's drop meets its share, worst at ``u_issue.tag_sram0``, with 0.0003 points to spare on VDD. Its power is that of the slice testbench's ``basic`` run, which the slice's sign-off takes as its workload. The top's power counts its own cells on the top testbench's ``workload`` run and each slice at the 48.84 mW of the slice's own run. The top's drop is worst at a clock buffer of the hub's first band on VDD, and with the slice's drop the VDD rail loses 1.14% across both levels against the specification's 2%. The power figures are estimates, because they rest on the SRAMs' typical-only views and on the specification's SRAM power of 1.6 mW for each 64x64 macro and 2.2 mW for each 128x64 macro at 800 MHz (96 mW for the 48 macros), which sign-off takes in place of the macros' own Liberty power. With no request pending, the standard-cell power falls to 1.95% of the workload figure, 2.48 mW against 127.2 mW (``make idle-power`` on the final netlists and parasitics, typical corner), against the specification's 15%. The top's own cells idle at 10.21% of their workload power, and each slice at about 0.84%.
+The slice's drop meets its share, worst at ``u_issue.tag_sram0``, with 0.0003 points to spare on VDD. Its power is that of the slice testbench's ``basic`` run, which the slice's sign-off takes as its workload. The top's power counts its own cells on the top testbench's ``workload`` run and each slice at the 48.84 mW of the slice's own run. The top's drop is worst at a clock buffer of the hub's first band on VDD, and with the slice's drop the VDD rail loses 1.00% across both levels against the specification's 2%. The power figures are estimates, because they rest on the SRAMs' typical-only views and on the specification's SRAM power of 1.6 mW for each 64x64 macro and 2.2 mW for each 128x64 macro at 800 MHz (96 mW for the 48 macros), which sign-off takes in place of the macros' own Liberty power. With no request pending, the standard-cell power falls to 1.94% of the workload figure, 2.47 mW against 127.0 mW (``make idle-power`` on the final netlists and parasitics, typical corner), against the specification's 15%. The top's own cells idle at 10.28% of their workload power, and each slice at about 0.84%.
 
 Scan
 ====
@@ -190,7 +190,7 @@ view                                content
 ``.shift.sdc``
 =================================== ====================================================================
 
-Each timing model is written in an OpenROAD session that has loaded its corner alone, because with several corners loaded the fast view takes the slow corner's clock-to-output. The model stands for the slice inside the top. Its clock port gets the top's clock slew at the slice's clock pin (41 ps late and 30 ps early at the slow corner, 34 and 24 at the typical one, 31 and 22 at the fast one, the extremes over the eight slice clock pins of the routed top), and no input gets a driving cell, since the writer would count that cell's delay into every arc (about 25 ps on the clock port) while the top times its own driver and wire into each pin; the session refuses a model whose clock port has a driver. ``write_timing_model`` sets the derates aside and gives each input one setup and one hold value at one slew. So the session measures each data input's setup and hold margin in the slice alone, with the slice's on-chip variation and SRAM derates in place and no clock uncertainty (the top applies its own), at input slews of 5, 10, 20, 40, 80, 160, 320 and 640 ps, and writes them into the model as tables over the pin's slew. Each data input also gets the sign-off slew limit of 320 ps as its ``max_transition``, so the top's flow and sign-off hold the slew at the slice pins. The model's clock-to-output arcs still carry no derate, so the top's constraints derate the slice instances' cell delays by 0.915 early and 1.07 late; a flat session, where the slices are hierarchical instances, is not affected by it. With these views and that derate, the top timed through the views came within 6 ps of flat timing on the same layout in every comparison (run record Top sign-off on the signed-off slice, trial views); before, the views read better than flat timing by 17.1 ps for hold at the fast corner on the link inputs and by up to 107.8 ps for setup where a pin sees a slow slew. ``scan_en`` is left free in the model, so that it holds both the functional and the shift arcs. Flat timing of the delivered netlists and parasitics remains the reference at the slice boundary.
+Each timing model is written in an OpenROAD session that has loaded its corner alone, because with several corners loaded the fast view takes the slow corner's clock-to-output. The model stands for the slice inside the top. Its clock port gets the top's clock slew at the slice's clock pin (41 ps late and 30 ps early at the slow corner, 34 and 24 at the typical one, 31 and 22 at the fast one, the extremes over the eight slice clock pins of the routed top), and no input gets a driving cell, since the writer would count that cell's delay into every arc (about 25 ps on the clock port) while the top times its own driver and wire into each pin; the session refuses a model whose clock port has a driver. ``write_timing_model`` sets the derates aside and gives each input one setup and one hold value at one slew. So the session measures each data input's setup and hold margin in the slice alone, with the slice's on-chip variation and SRAM derates in place and no clock uncertainty (the top applies its own), at input slews of 5, 10, 20, 40, 80, 160, 320 and 640 ps, and writes them into the model as tables over the pin's slew. Each data input also gets the sign-off slew limit of 320 ps as its ``max_transition``, so the top's flow and sign-off hold the slew at the slice pins. The model's clock-to-output arcs still carry no derate, so the top's constraints derate the slice instances' cell delays by 0.915 early and 1.07 late; a flat session, where the slices are hierarchical instances, is not affected by it. With these views and that derate, the signed-off top timed through the views reads within 6 ps of flat timing in every comparison (``make flat-timing``, run record Top laid out on the mended AXI4-Lite RTL). ``scan_en`` is left free in the model, so that it holds both the functional and the shift arcs. Flat timing of the delivered netlists and parasitics remains the reference at the slice boundary.
 
 The kit has one set of extraction rules, so the SPEF files of the three corners of a level hold the same extraction. The SDC files are the committed constraints of each mode as OpenSTA resolves them on the final database with both corners loaded: every port budget is written against the register nearest the mean clock arrival, by ``-reference_pin``, so the files can be read without the sign-off command's SDC procedures. The functional SDC holds ``scan_en`` low by case analysis.
 

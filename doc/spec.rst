@@ -4,7 +4,7 @@ Baltrum-AOS specification
 
 Baltrum-AOS is the near-memory atomic offload scheduler between the host's network-on-chip and two 16-vault memory cubes. It takes reads and atomic operations on four host request ports, folds posted atomics to one address while they wait, holds back requests that must follow an earlier one to the same address, and sends the rest over one credited cube link per slice. Cube responses are released in order and returned on four host response ports.
 
-The design is built in ASAP7 for an 800 MHz core clock. It consists of eight copies of one hardened partition, ``baltrum_slice`` (instances ``u_slice0`` to ``u_slice7``), and the top level ``baltrum_top``, which holds the host ports, both crossbars and the AXI4-Lite configuration port in a hub and a spine between the slices. Slice ``2k`` lies west of the spine and serves cube 0, slice ``2k+1`` lies east of it and serves cube 1, and together they form pair ``k``. Pair 0 is nearest the host ports and the clock entry, pair 3 is farthest. Each slice serves four vaults of its cube. The requirement puts the full design at about 224,000 placed cells and 48 SRAM macros. A slice synthesizes to 39,090 standard cells and six SRAMs (``make slice-synth``), and the slice signed off on floorplan D holds 39,632 cells after placement and 44,755 after routing (run records Slice floorplan D: clock wire at the global route, and Slice sign-off on floorplan D). The top synthesizes to 16,304 cells with the host response skid entries added after the RTL freeze (run record Top flow trial on the routed slice's views). Built on the signed-off slice's views, it holds 27,975 cells after its detailed route and before its ECO rounds (runs table, record Top route on the signed-off slice).
+The design is built in ASAP7 for an 800 MHz core clock. It consists of eight copies of one hardened partition, ``baltrum_slice`` (instances ``u_slice0`` to ``u_slice7``), and the top level ``baltrum_top``, which holds the host ports, both crossbars and the AXI4-Lite configuration port in a hub and a spine between the slices. Slice ``2k`` lies west of the spine and serves cube 0, slice ``2k+1`` lies east of it and serves cube 1, and together they form pair ``k``. Pair 0 is nearest the host ports and the clock entry, pair 3 is farthest. Each slice serves four vaults of its cube. The requirement puts the full design at about 224,000 placed cells and 48 SRAM macros. A slice synthesizes to 39,090 standard cells and six SRAMs (``make slice-synth``), and the slice signed off on floorplan D holds 39,632 cells after placement and 44,755 after routing (run records Slice floorplan D: clock wire at the global route, and Slice sign-off on floorplan D). The top synthesizes to 16,309 cells on the present RTL. Built on the signed-off slice's views, it holds 27,922 cells after its detailed route and 28,191 in its final database (runs table, record Top laid out on the mended AXI4-Lite RTL).
 
 The RTL is frozen at commit c7e9a91. From that commit on, every RTL change needs a reason from a report, a design review finding or a failing test. The slice outline derived from the frozen netlist at 53% starting utilization is 143.424 by 95.040 um (13,631.0 um2, 52.9% of cells and SRAMs at the floorplan), and the top die is 338.958 by 412.830 um (139,932.0 um2).
 
@@ -49,7 +49,7 @@ Closing takes place at the end of the cycle in which the vault arbiter grants th
 Top level
 =========
 
-The top level was planned at about 18,000 synthesized cells (estimate), and clock, hold and repeater cells add about 8% when placed. ``make top-synth`` gives 16,304 cells on the present RTL (run record Top flow trial on the routed slice's views). On the signed-off slice's views the clock tree stage brings the top to 27,665 cells, 3,425 of them hold buffers (6.87% of the cell area), and the detailed route to 27,975 (runs table, records Top global route on the floorplan-D slice views and Top route on the signed-off slice). The unit figures below are the plan's estimates.
+The top level was planned at about 18,000 synthesized cells (estimate), and clock, hold and repeater cells add about 8% when placed. ``make top-synth`` gives 16,309 cells on the present RTL. On the signed-off slice's views the clock tree stage brings the top to 27,621 cells, 3,158 of them hold buffers (6.34% of the cell area), the detailed route to 27,922 and the ECO rounds to 28,191 (runs table, record Top laid out on the mended AXI4-Lite RTL). The unit figures below are the plan's estimates.
 
 ======================= =============================================================================== =====
 unit                    function                                                                        cells
@@ -304,18 +304,18 @@ Clocks
 Clock tree budget
 -----------------
 
-The specification's limits are 590 ps of insertion from the clock pin to every flop and SRAM clock pin, and 100 ps of skew across both levels. The plan divided them as in the budget column. The measured column is at the slow corner. The skew inside a slice comes from the slice's sign-off (run record Slice sign-off on floorplan D), the arrival at the slice clock pins from the top's final stage, the slice tree from the slice's slow timing view, and the insertion and the skew across both levels from flat timing of both final netlists with their parasitics (``make clock-arrivals``, run record Top sign-off on the signed-off slice).
+The specification's limits are 590 ps of insertion from the clock pin to every flop and SRAM clock pin, and 100 ps of skew across both levels. The plan divided them as in the budget column. The measured column is at the slow corner. The skew inside a slice comes from the slice's sign-off (run record Slice sign-off on floorplan D), the arrival at the slice clock pins from the top's final stage, the slice tree from the slice's slow timing view, and the insertion and the skew across both levels from flat timing of both final netlists with their parasitics (``make clock-arrivals``, run record Top laid out on the mended AXI4-Lite RTL).
 
 ========================================== ====== ================== ============================================
 item                                       budget measured           note
 ========================================== ====== ================== ============================================
-top tree, clock pin to slice clock pins    250 ps 235.7 to 239.4 ps  one tap per pair up the spine
+top tree, clock pin to slice clock pins    250 ps 231.1 to 236.0 ps  one tap per pair up the spine
 slice tree, slice clock pin to registers   200 ps 242.0 to 293.6 ps  the slice's slow timing view
-insertion, latest register                 450 ps 549.4 ps           553.9 ps at the latest SRAM clock pin
+insertion, latest register                 450 ps 546.2 ps           550.8 ps at the latest SRAM clock pin
 skew across top sinks and slice clock pins 40 ps  not measured apart
 skew inside a slice                        40 ps  38.7 ps
 slice timing view against its routed tree  20 ps  not measured apart  margin
-skew across both levels                    100 ps 92.1 ps            85.5 ps at the fast corner
+skew across both levels                    100 ps 72.3 ps            69.6 ps at the fast corner
 SRAM clock pins                            -25 ps not early          at most this early against the flops
 ========================================== ====== ================== ============================================
 
@@ -330,7 +330,7 @@ Hold
 
 Hold is checked at the fast corner with 10 ps of uncertainty. A flop-to-flop path with no logic holds while the capture clock is late by less than the launch flop's clock-to-output delay less the uncertainty. The kit's LVT scan flop (SDFHx1) has about 30 ps of clock-to-output delay at the fast corner in its Liberty, which leaves about 20 ps. Spine-to-slice port paths can see up to 80 ps between top sinks and slice flops under the skew split, so they carry up to about 60 ps of hold buffers. For the 350 port paths of a slice that is about 1,400 buffers of 0.058 um2, or 1.4% of the slice's placed cell area (estimate). The always-on branch is matched to the gated one so that the about 460 host input bits need none (DR-10). With the SRAM clock pins up to 25 ps early, as the plan allowed, SRAM inputs would be short by about 5 ps at most against the macros' 50 ps hold (estimate, the SRAM views are typical only). As built the SRAM clock pins are not early (section Clock tree budget), and the slice's hold repair and sign-off cover those inputs. Hold buffers must stay under 10% of cell area at each level.
 
-As built, the slice holds 3,534 hold buffers, 4.10% of its routed cell area (section Cells from synthesis to routing). The top on the signed-off slice's views had 3,425 hold buffers (6.87%) at its clock tree, and its two ECO rounds added 639 and 102 (run records Top global route on the floorplan-D slice views and Top route on the signed-off slice). On the final database the top holds 4,471 hold buffers, 8.76% of its cell area, and the whole design 4.48% (``make hold-area``, run record Top sign-off on the signed-off slice).
+As built, the slice holds 3,534 hold buffers, 4.10% of its routed cell area (section Cells from synthesis to routing). The top has 3,158 hold buffers (6.34% of its cell area) after its clock tree, its global route adds 257 and its two ECO rounds 216 and 44, so that its final database holds 3,675 hold buffers, 7.28% of its cell area, and the whole design 4.36% (``make hold-area``, run record Top laid out on the mended AXI4-Lite RTL).
 
 Resets
 ======
@@ -497,11 +497,11 @@ The inside figure is 1,215 ps less the outside figure, so the slice has 415 ps f
 Power
 =====
 
-The static IR drop limit of 2% per rail is shared between the levels because their drops add: 0.4% inside the slice and 1.6% at the top. The first grids that sign-off measured missed both shares, with 1.06% in the slice and 4.96% at the top (run records Slice sign-off on the frozen RTL and Top sign-off on the frozen RTL), so both grids were redesigned for their measured load and the shares were kept. The slice's present grid drops 0.39971% on VDD and 0.37286% on VSS, worst at ``u_issue.tag_sram0`` (estimates, run record Slice sign-off on floorplan D). The top's present grid drops 0.74471% on VDD and 0.67086% on VSS (estimates, run record Top sign-off on the signed-off slice), so the VDD rail loses 1.14% across both levels.
+The static IR drop limit of 2% per rail is shared between the levels because their drops add: 0.4% inside the slice and 1.6% at the top. The first grids that sign-off measured missed both shares, with 1.06% in the slice and 4.96% at the top (run records Slice sign-off on the frozen RTL and Top sign-off on the frozen RTL), so both grids were redesigned for their measured load and the shares were kept. The slice's present grid drops 0.39971% on VDD and 0.37286% on VSS, worst at ``u_issue.tag_sram0`` (estimates, run record Slice sign-off on floorplan D). The top's present grid drops 0.60314% on VDD and 0.59371% on VSS (estimates, run record Top laid out on the mended AXI4-Lite RTL), so the VDD rail loses 1.00% across both levels.
 
 The slice grid has M1 and M2 rails under M5 straps of 0.12 um, a VDD and a VSS strap every 3.24 um, and its M5 straps are its supply pins. The SRAMs' supply pins are M4 bars across each macro, which the M5 straps above them reach through vias. The west edge of each SRAM column lies 2.808 um past a multiple of 6.48 um, so that a strap pair stands just outside the halo on both sides and three pairs cross every SRAM. At the earlier 6.48 um pitch the worst SRAM was fed by one pair (run record Slice floorplan from its flow). The plan's M4 straps are left out because M4 is the scarcer horizontal layer beside the SRAM walls and because pdngen left the M2 rails beneath them without vias to M5 (run record Slice SRAM walls and clock buffers). The slice's abstract gives each M5 supply pin as abutting pieces of 5.4 um, because the top's drop analysis feeds a block's current into the centre of each pin shape, and a full-height pin would take the whole slice current at mid-height.
 
-Outside the slices the top grid has M1 and M2 rails, M5 straps of 0.12 um every 5.4 um, M6 straps of 0.288 um every 5.4 um and M7 straps of 0.544 um every 10.8 um. Over each slice a grid of its own carries pairs of 0.544 um straps every 2.16 um on M6 and every 4.32 um on M7, with vias down to the slice's M5 pins and up to M8. Its halo closes the 4 um channels, so the channels hold no ends of the outer grid. An M8 and M9 mesh of 1.6 um straps carries the supply from the bumps. VDD and VSS bumps stand each on a 35 um grid, with VSS offset by half a pitch in both axes, and four M8 and four M9 straps of each rail run under every 16 um pad of that rail, 2 and 6 um to either side of its centre. ``make top-floorplan`` places 120 VDD and 99 VSS bumps, and the flow's own drop analysis of this grid, with each slice at 47.7 mW, gave 0.10% on each rail (an estimate, run record Top flow trial on the routed slice's views), against 0.74471% on VDD in sign-off's analysis of the final top. Sign-off feeds each rail at three points along each M9 strap under each of its pads.
+Outside the slices the top grid has M1 and M2 rails, M5 straps of 0.12 um every 5.4 um, M6 straps of 0.288 um every 5.4 um and M7 straps of 0.544 um every 10.8 um. Over each slice a grid of its own carries pairs of 0.544 um straps every 2.16 um on M6 and every 4.32 um on M7, with vias down to the slice's M5 pins and up to M8. Its halo closes the 4 um channels, so the channels hold no ends of the outer grid. An M8 and M9 mesh of 1.6 um straps carries the supply from the bumps. VDD and VSS bumps stand each on a 35 um grid, with VSS offset by half a pitch in both axes, and four M8 and four M9 straps of each rail run under every 16 um pad of that rail, 2 and 6 um to either side of its centre. ``make top-floorplan`` places 120 VDD and 99 VSS bumps, and the flow's own drop analysis of this grid, with each slice at 47.7 mW, gave 0.10% on each rail (an estimate, run record Top flow trial on the routed slice's views), against 0.60314% on VDD in sign-off's analysis of the final top. Sign-off feeds each rail at three points along each M9 strap under each of its pads.
 
 SRAM power dominates the slice's density. The specification assumes 1.6 mW for each 64x64 macro and 2.2 mW for each 128x64 macro at 800 MHz, 12.0 mW per slice and 96 mW in all, or about 0.9 W/mm2 over the present slice outline and 1.3 W/mm2 over the planned one. These figures are given to sign-off as each macro's power, and the kit's own Liberty power of these macros is removed from a run-time copy so that it is not counted twice.
 

@@ -4,7 +4,7 @@ Baltrum-AOS is the near-memory atomic offload scheduler between a graph-analytic
 
 ![Top level after routing](runs/top_route.png)
 
-Both levels have been signed off: `signoff run` gives SIGNOFF PASS for the slice on floorplan D (commit 98826fb, run record Slice sign-off on floorplan D) and for the top built on that slice's views (flow of commit 67074ce, run record Top sign-off on the signed-off slice). The top's RTL has changed since: from commit 1454e9a the AXI4-Lite slave sees the core reset only through flops on `axi_clk`. The top has been laid out again on that RTL (run record Top laid out on the mended AXI4-Lite RTL), where the timing, layout and logic checks of `signoff run` pass and the project's flat timing, clock-arrival, hold-buffer area, SLVT share and scan-shift checks pass; its whole sign-off run has not yet been made, so the signed-off top and the top figures below are still those of the RTL before the change. The slice is signed off against port budgets that the routed top does not keep, so its sign-off does not cover these crossings (Baltrum-AOS integration notes, Slice port budgets). `req_credit` takes 966.6 ps of the top against 850 ps. The link inputs (`link_req_credit`, `link_rsp_data`, `link_rsp_valid`) take up to 575.8 ps and the link outputs (`link_req_data`, `link_req_valid`) up to 474.2 ps against 440 ps. `merge_event`, `busy`, `rsp_data`, `reset_done`, `scan_in` and the link inputs are short of the 0 ps minimum by up to 29.1 ps, and in shift `scan_in`, `scan_out` and the five link groups take up to 2,339.4 ps against 2,000 ps. The project's own flat timing across both levels still fails: the slice's timing view, by which sign-off times the top, reads better than flat timing by up to 107.8 ps, and flat timing finds hold misses of up to 4.6 ps (functional) and 11.6 ps (shift) at the fast corner on link and scan inputs into the slices. From commit a09a6a6 the flow writes the slice's timing views with derated checks over input slew, so that sign-off sees those misses; the top has not yet been rebuilt and signed off on the new views. Release 1.0 has not been made. The picture above is the routed top of that sign-off (`make pictures`; `runs/top_clock.png` shows its clock wires with the hub's units in colour).
+Both levels are signed off: `signoff run` gives SIGNOFF PASS for the slice on floorplan D (commit 98826fb, run record Slice sign-off on floorplan D) and for the top built on that slice's views (commit a7ad919, run record Top laid out on the mended AXI4-Lite RTL). Flat timing across both levels passes on the final netlists and parasitics, and so do the clock arrivals, hold-buffer area, SLVT share, scan shift and idle power. The slice is signed off against port budgets that the routed top does not keep, so the slice's own sign-off does not cover those crossings (Baltrum-AOS integration notes, Slice port budgets); flat timing judges them. Release 1.0 has not been made, because two items are still open (section Closed and open). The picture above is the routed top (`make pictures`; `runs/top_clock.png` shows its clock wires with the hub's units in colour).
 
 The RTL was frozen at commit c7e9a91, and from there on every RTL change needs a reason from a report, a design review finding or a failing test. Two changes have been made since. For a setup miss of the routed top, the host response ports take ready into a register with a skid entry (commit 0b94ce2, run record Workload bound, host response ready and mutant review). For an AXI4-Lite transfer lost when `rst_n` is asserted during its handshake, the slave takes core ready through a two-flop synchronizer on `axi_clk` (commit 1454e9a, run record AXI4-Lite handshake under the core reset, and other traffic). The open items stand with their figures in `signoff/pending`, and the way to the present floorplans is told in the run records under runs/.
 
@@ -17,44 +17,42 @@ Each row names the run that gave its figure and the commit of the files that run
 | requests accepted per cycle, workload generator's traffic (no word used again while its entry is in flight, every set, vault queue and cube-tag pool below full, at most two of a cycle's four requests to one slice) | 4.00 | 4.000 at each of seeds 1 to 20, and with one slice held at the admissible bound at seeds 1 to 4 | `make workload-seeds` | 99c356f |
 | requests accepted per cycle, uniformly hashed | 4.00 | not met: 3.93 | top bench, `test=random`, in `signoff run --only bench` | c50accd |
 | requests accepted per cycle, words used again while in flight | 4.00 | not met: 4.000 at 17 of seeds 1 to 20, and 3.972, 3.973 and 3.938 at seeds 7, 10 and 17 | `tb/top/workload_seeds.sh --seeds 1-20 -- +workload_mixed` | c50accd |
-| same-address merges per cycle | 1.00 | 1.00 | top bench, `test=merge`, in the top's sign-off | 67074ce |
-| host port to cube link, no contention | at most 10 cycles | 10 cycles, every pair | top bench, `test=idle`, in the top's sign-off | 67074ce |
-| line and branch coverage | 90% each | slice 100% and 100%, top 99.8% and 99.3% | `make ci`, and the sign-off runs at both levels | slice 99c356f, top c50accd |
-| mutants caught (sign-off's draw) | 26 of 30, and 14 of 20 in control logic | slice 28 of 30 and 20 of 20 (survivors 17 and 23 are equivalent), top 30 of 30 and 19 of 20 (survivor 104, the lost reset of slice 2's issue decision, seen only in link request data while valid is low, which the interface does not define) | `make ci` (sign-off mutants at both levels) | slice 99c356f, top c50accd |
+| same-address merges per cycle | 1.00 | 1.00 | top bench, `test=merge`, in the top's sign-off | a7ad919 |
+| host port to cube link, no contention | at most 10 cycles | 10 cycles, every pair | top bench, `test=idle`, in the top's sign-off | a7ad919 |
+| line and branch coverage | 90% each | slice 100% and 100%, top 99.8% and 99.3% | `make ci`, and the sign-off runs at both levels | slice 99c356f, top a7ad919 |
+| mutants caught (sign-off's draw) | 26 of 30, and 14 of 20 in control logic | slice 28 of 30 and 20 of 20 (survivors 17 and 23 are equivalent), top 30 of 30 and 19 of 20 (survivor 104, the lost reset of slice 2's issue decision, seen only in link request data while valid is low, which the interface does not define) | `make ci` (sign-off mutants at both levels) | slice 99c356f, top a7ad919 |
 | ordering at a takeover (DR-25) | no request passes an older one to its word | passes, three rounds | slice bench, `test=parked_takeover` | 99c356f |
 | control outputs known after reset | no X or Z | 21 outputs known for 288 cycles | `make four-state` (in `make ci`) | 99c356f |
 | slice outline | 1.5:1 at 53% | 143.424 x 95.040 um = 13,631.0 um2 at 52.9% (floorplan) | `make slice-place` | 98826fb |
-| top die | plan estimate 290 x 365 um | 338.958 x 412.830 um = 139,932.0 um2 | `make top-floorplan` | 67074ce |
-| channels between slices | at most 12 um, no cells | 4 um, no cells | `make top-place` | 67074ce |
+| top die | plan estimate 290 x 365 um | 338.958 x 412.830 um = 139,932.0 um2 | `make top-floorplan` | c50accd |
+| channels between slices | at most 12 um, no cells | 4 um, no cells in the final database | `make top-floorplan` (placement blockages), and the final database read in OpenROAD | c50accd, e1f88f8 |
 | slice routing | no violation | 0 after 11 passes (3 h 0 min), and 0 after each of its two ECO rounds (run records Slice route with the clock ribs, Slice ECO on floorplan D, Slice sign-off on floorplan D) | `make slice-route`, `make slice-eco` | 98826fb |
-| top routing | no violation | 0 after six passes (2 h 4 min at eight threads), and 0 after each of its two ECO rounds (run records Top route on the signed-off slice, Top sign-off on the signed-off slice) | `make top-route`, `make top-eco` | 67074ce |
-| clock insertion, skew | 590 ps flat, 100 ps | flat on the final netlists and parasitics: 461.8 to 553.9 ps at the slow corner (92.1 ps of skew) and 286.9 to 372.4 ps at the fast corner (85.5 ps) | `make clock-arrivals` | 67074ce |
-| setup and hold, flat across both levels | 0 ps | setup +1.1 ps (slow, functional); hold -4.6 ps (fast, functional, 33 endpoints) and -11.6 ps (fast, shift, 276); 28 of 72 checks fail, 24 of them where the slice view reads better than flat by more than 6 ps | `make flat-timing` | 67074ce |
-| scan shift through every chain | every chain shifts | 4 slice chains (7,589 flops) and 36 top chains through all eight slices (65,987 flops) shift, 2,026 cycles at 10 ns | `make scan-shift` on the final netlists | 67074ce |
-| hold buffers | under 10% of cell area | slice 4.10% (3,534 cells), top 8.76% (4,471 cells), whole design 4.48% | `make hold-area` on the final databases | 67074ce |
-| SLVT share | at most 28% of cells | slice 3.71%, top 3.85%, whole design 3.72% | `make slvt-share` on the final netlists | 67074ce |
+| top routing | no violation | 0 after twelve passes (1 h 19 min at eight threads), and 0 after each of its two ECO rounds (run record Top laid out on the mended AXI4-Lite RTL) | `make top-route`, `make top-eco` | e1f88f8 |
+| clock insertion, skew | 590 ps flat, 100 ps | flat on the final netlists and parasitics: 478.5 to 550.8 ps at the slow corner (72.3 ps of skew) and 299.5 to 369.1 ps at the fast corner (69.6 ps) | `make clock-arrival-table` (in `make handoff`) | a7ad919 |
+| setup and hold, flat across both levels | 0 ps | setup +1.1 ps (slow, functional); hold +5.2 ps (fast, functional) and +4.3 ps (fast, shift); 0 of 68 checks fail, and the top timed through the slice views reads within 6 ps of flat timing in every comparison | `make flat-timing` | a7ad919 |
+| scan shift through every chain | every chain shifts | 4 slice chains (7,589 flops) and 36 top chains through all eight slices (65,989 flops) shift, 2,026 cycles at 10 ns | `make scan-shift` on the final netlists | e1f88f8 |
+| hold buffers | under 10% of cell area | slice 4.10% (3,534 cells), top 7.28% (3,675 cells), whole design 4.36% | `make hold-area` on the final databases | e1f88f8 |
+| SLVT share | at most 28% of cells | slice 3.71%, top 3.74%, whole design 3.71% | `make slvt-share` on the final netlists | e1f88f8 |
 | slice cells | plan 26,000 placed | 39,090 synthesized, 39,632 placed and 44,755 routed on floorplan D (run record Slice sign-off on floorplan D) | `make slice-synth`, `make slice-place`, `make slice-eco`, and `make slice-unit-cells` for the units | 98826fb |
-| top cells | plan 18,000 synthesized | 16,304 synthesized, 28,754 in the final database beside the slices | `make top-synth`, `make slvt-share` | 67074ce |
-| idle standard-cell power | at most 15% of workload | 1.95% (2.48 mW idle against 127.2 mW, typical corner; top 10.21%, each slice about 0.84%) | `make idle-power` on the final netlists and parasitics | 67074ce |
-| static IR drop | 2% (0.4% slice, 1.6% top) | slice 0.39971% VDD and 0.37286% VSS at `u_issue.tag_sram0`; top 0.74471% VDD and 0.67086% VSS, 1.14% on VDD for both levels together (estimates) | `signoff run` at each level | 98826fb, 67074ce |
-| design power, workload | reported | 405.5 mW at the typical corner, each slice at the 48.84 mW of its own run (an estimate, on the SRAMs' typical views) | `signoff run signoff/baltrum_top.toml --record` | 67074ce |
+| top cells | plan 18,000 synthesized | 16,309 synthesized, 28,191 in the final database beside the slices | `make top-synth`, `make slvt-share` | c50accd, e1f88f8 |
+| idle standard-cell power | at most 15% of workload | 1.94% (2.47 mW idle against 127.0 mW, typical corner; top 10.28%, each slice about 0.84%) | `make idle-power` on the final netlists and parasitics | a7ad919 |
+| static IR drop | 2% (0.4% slice, 1.6% top) | slice 0.39971% VDD and 0.37286% VSS at `u_issue.tag_sram0`; top 0.60314% VDD and 0.59371% VSS, 1.00% on VDD for both levels together (estimates) | `signoff run` at each level | 98826fb, a7ad919 |
+| design power, workload | reported | 405.3 mW at the typical corner, each slice at the 48.84 mW of its own run (an estimate, on the SRAMs' typical views) | `signoff run signoff/baltrum_top.toml --record` | a7ad919 |
 | slice sign-off | SIGNOFF PASS | SIGNOFF PASS on floorplan D: setup +1.1 ps and hold +4.3 ps, no slew miss, port skew 14.9 ps, 0 route and DRC violations; the IR drop passes by 0.0003 points | `signoff run signoff/baltrum_slice.toml --record`, again on the same database rebuilt from commit 2404ac0 on another machine (sha1 identical, every recorded figure unchanged) | 98826fb, 2404ac0 |
-| slice port budgets | kept by the routed top | not met on the routed top of the flow of commit 67074ce: `req_credit` 966.6 ps against 850 ps; link inputs 575.8 ps against 440 ps and -12.3 ps against 0 ps; link outputs 474.2 ps against 440 ps; `merge_event`, `busy`, `rsp_data`, `reset_done` and `scan_in` down to -29.1 ps against 0 ps; in shift `scan_in`, `scan_out` and the link groups up to 2,339.4 ps against 2,000 ps | `make port-budgets` | 67074ce |
-| top sign-off | SIGNOFF PASS | on the RTL before commit 1454e9a, SIGNOFF PASS: 29 checks pass; setup +16.0 ps and hold +3.6 ps, no slew miss, clock skew 79.8 ps and port skew 39.2 ps, 0 route violations (563,906 um of wire), 0 judged DRC markers on 286 of 1,428 windows, LVS and levels pass | `signoff run signoff/baltrum_top.toml --record` | 67074ce |
+| slice port budgets | kept by the routed top | not met: `req_credit` 980.3 ps against 850 ps and `req_data` 896.4 ps against 800 ps; link inputs up to 659.2 ps against 440 ps and -8.3 ps against 0 ps; link outputs up to 468.1 ps against 440 ps; `rsp_data`, `reset_done`, `merge_event` and `busy` down to -38.4 ps against 0 ps; in shift `scan_in`, `scan_out` and the link groups up to 2,316.9 ps against 2,000 ps, and the link inputs down to -9.7 ps against 0 ps | `make port-budgets` (in `make handoff`) | a7ad919 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass; setup +5.5 ps and hold +4.95 ps, no slew miss, clock skew 52.7 ps and port skew 31.1 ps, 0 route violations (556,645 um of wire), 0 judged DRC markers on 286 of 1,428 windows, LVS and levels pass | `signoff run signoff/baltrum_top.toml --record` | a7ad919 |
 
-The design holds 386,794 standard cells after routing: eight slices of 44,755 and the top's 28,754 (`make slvt-share` on the final netlists). That is 1.73 times the requirement's estimate of about 224,000 placed cells. Most of the excess is in the slice, which synthesizes to 39,090 cells against the plan's 24,000, because the in-flight table and the vault queues carry the state that the ordering rules need (the specification derives the size from its units). Placement, the clock tree, routing and the ECO rounds add 5,665 cells a slice, most of them 3,534 hold buffers and 1,514 clock-tree cells (the specification, section Cells from synthesis to routing). `REPLAY_DEPTH` stays at 8 because smaller depths lower the uniformly hashed rate (run record Slice first synthesis and replay depth).
+The design holds 386,231 standard cells after routing: eight slices of 44,755 and the top's 28,191 (`make slvt-share` on the final netlists). That is 1.72 times the requirement's estimate of about 224,000 placed cells. Most of the excess is in the slice, which synthesizes to 39,090 cells against the plan's 24,000, because the in-flight table and the vault queues carry the state that the ordering rules need (the specification derives the size from its units). Placement, the clock tree, routing and the ECO rounds add 5,665 cells a slice, most of them 3,534 hold buffers and 1,514 clock-tree cells (the specification, section Cells from synthesis to routing). `REPLAY_DEPTH` stays at 8 because smaller depths lower the uniformly hashed rate (run record Slice first synthesis and replay depth).
 
 ## Closed and open
 
-Met: function, coverage and mutants at both levels, the workload rate on the generator's traffic and the four-state simulation (`make ci`); sign-off of both levels with every check passing, the top on the RTL before commit 1454e9a; and, on the final netlists and databases, the clock arrivals, hold-buffer area, SLVT share, scan shift and idle power.
+Met: function, coverage and mutants at both levels, the workload rate on the generator's traffic and the four-state simulation (`make ci`); sign-off of both levels with every check passing; and, on the final netlists and databases, flat timing across both levels, the clock arrivals, hold-buffer area, SLVT share, scan shift and idle power.
 
 Open:
 
-- The AXI4-Lite change of commit 1454e9a has been laid out (run record Top laid out on the mended AXI4-Lite RTL), and its flat timing, clock-arrival, hold-buffer area, SLVT share and scan-shift checks pass there, but the whole sign-off run of that top, its idle-power check and `make handoff` have not yet been made on it. The slice's RTL is unchanged by it.
-- Slice port budgets (`signoff/pending`, row slice_port_budgets). The routed top takes the port groups listed above outside the slice's budgets, and neither the slice's constraints nor the top has been changed to close them.
+- Slice port budgets (`signoff/pending`, row slice_port_budgets). The routed top takes the port groups in the table above outside the slice's budgets, and neither the slice's constraints nor the top has been changed to close them. Flat timing, which passes, judges these crossings.
 - Four requests a cycle (`signoff/pending`, row requests_per_cycle). Only the workload generator's traffic reaches it. Uniformly hashed addresses give 3.93, and words used again while in flight fall below 4.00 at 3 of 20 seeds.
-- Flat timing (`signoff/pending`, row flat_timing). The slice's timing view that the signed-off top was built on carried no on-chip variation derate, was written with an ideal clock port, and its single-value checks missed large input slews, so sign-off, which times the top by that view, does not see the hold misses that flat timing finds at the link and scan inputs of the slices. From commit a09a6a6 the flow writes the views with setup and hold tables over input slew measured with the slice's derates, the top's clock slew at the slice clock pin, no input driver and a 320 ps slew limit on every input, and the top's constraints derate the views' clock-to-output arcs; a trial of these views brought every comparison with flat timing within 6 ps on the same layout (run record Top sign-off on the signed-off slice). The top laid out on them for the AXI4-Lite change passes flat timing, 0 of 68 checks failing, with every comparison within 6 ps (run record Top laid out on the mended AXI4-Lite RTL); until that top is signed off, the sign-off figures above are those of the flow of commit 67074ce.
-- Release 1.0. `make signoff` from a fresh clone has not run end to end. One such run, from a clone of commit 89d42b1, rebuilt the slice through its global route with every database identical to the signed-off slice's, and its detailed route was then killed when the machine ran out of memory (run record Top sign-off on the signed-off slice). A second, from a fresh clone of commit afbc1c7, rebuilt the slice to its final database and views, identical to the build of that time but for about 0.001 ps in a few view check values, and the top through its clock tree, identical as well (run record Top rebuilt on the derated slice views). Its build folder was not kept, so it cannot be resumed, and a release now needs the top built on the RTL of commit 1454e9a. The hand-off views are built by `make handoff` from the final databases.
+- Release 1.0. `signoff run --release` fails while either item is open. `make signoff` from a fresh clone has not run end to end: the longest such run, from commit afbc1c7, rebuilt the slice to its final database and views, identical to the build of its time but for about 0.001 ps in a few view check values, and the top through its clock tree (run record Top rebuilt on the derated slice views). `make handoff` builds the hand-off views from the final databases.
 
 ## Hand-off views
 
